@@ -88,7 +88,7 @@ lint:
 
 test-model:
 	$(PYTHON) -m pytest -q -m "not slow" tests/model
-	$(PYTHON) -m pytest -q tests/host
+	$(PYTHON) -m pytest -q tests/host tests/flow
 
 test-unit:
 	scripts/run_unit_tests.sh

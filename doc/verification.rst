@@ -1159,9 +1159,14 @@ Place-and-route checks
 ----------------------
 
 ``scripts/pnr.sh`` places and routes the image on four seeds side by side
-with the static placer and router2, and ``scripts/pnr_summary.py`` fails
-when a run or its final timing analysis is missing, a clock misses its
-constraint or a hold violation is reported. ``scripts/pack.sh`` packs the
+with the committed floorplan and router1, and ``scripts/pnr_summary.py``
+fails when a run or its final timing analysis is missing, a fabric clock
+of the section Clocks is missing from that analysis or timed against any
+other frequency (nextpnr's 12 MHz default for an unmatched net included),
+a clock not in that table appears, a clock misses its frequency or a hold
+violation is reported. Its tests (``tests/flow``, in the model stage of
+CI) feed it logs built from the final analysis of run R with one fault
+each. ``scripts/pack.sh`` packs the
 image with the full pin file and ``scripts/utilization.py`` fails on a
 missing utilization section or cell type. ``scripts/pins/pinplan.py``
 checks the pin table of the specification against the package database,
@@ -1441,6 +1446,11 @@ Checks seen to fail
    * - ``scripts/pnr_summary.py``
      - a seed without a log
      - ``seed 2: no log``, ``result: FAIL`` and exit 1
+   * - ``scripts/pnr_summary.py``
+     - a log whose ``clk_dp`` is timed at 12.00 MHz and which lacks
+       ``clk_lb``; the summary before this check printed ``result: PASS``
+     - ``seed 1: clk_dp timed at 12.00 MHz, the table gives 98.304 MHz``,
+       ``seed 1: clk_lb missing from the final timing analysis`` and exit 1
    * - ``scripts/synth.sh``
      - the changed statistics format of Yosys, before the script was
        fixed
