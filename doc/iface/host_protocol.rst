@@ -198,9 +198,10 @@ Epoch
 -----
 
 The epoch is 32 bits. Bits 31 to 16 are the boot tag and bits 15 to 0 count
-the resets of the host port since the image was configured. The count is 1
-after configuration and increases by one at the end of every reset of
-``clk_eth``, stepping from 0xFFFF to 0x0001. The boot tag is 0 after
+the resets of the host port since the image was configured. The count is 0
+at configuration and increases by one at the end of every reset of
+``clk_eth``, the one that follows configuration included, stepping from
+0xFFFF to 0x0001. The boot tag is 0 after
 configuration and is set by the host. An epoch is therefore never 0, and a
 request with epoch 0 is always refused as stale, which the host uses to
 learn the epoch and ``LAST``.
