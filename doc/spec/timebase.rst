@@ -160,7 +160,9 @@ The receiver aligns bits and words in fabric. In state ``HUNT`` it looks
 for the first four-bit run of ones on the frame lane that follows a zero, at
 any of the four bit offsets within a word period, and takes that word as
 word 0. It then enters ``COUNT`` with the offset fixed and a free-running
-word counter.
+word counter. The frame whose marker ``HUNT`` finds is the first frame
+judged in ``COUNT``, so a link whose frames return at index b with its
+clock running locks with k\ :sub:`L` = b + 7 and joins at J = b + 47.
 
 Once per frame slot (30 words) the receiver judges the frame. A frame is
 good when the frame lane carries 1111 in word 0 at the aligned offset, the
@@ -390,7 +392,10 @@ is sent until the new schedule starts.
 A reset of one link domain alone returns its receiver to ``HUNT`` and holds
 that link's crossing in reset at both ends. The timebase freezes the link's
 tracker, so the frames completed before the reset reached ``clk_dp`` still
-play, and later indices count as missing. The link then drops after
+play, and later indices count as missing. When the reset comes from a
+stopped forwarded clock, the last frame sent before the stop is not
+delivered either, because the receiver needs clock edges after its CRC word
+to write the frame's tag. The link then drops after
 ``DROP_FRAMES`` indices, or stays joined if its relock request is accepted
 first, and rejoins at its new join index. The other link, the schedule and
 the skew are unaffected unless the relock finds a changed arrival, which
