@@ -287,8 +287,8 @@ at the last sample of the window (I and Q, 18 bits, 32768 = 1.0) and ``V``
 the value of ``TONE_LEVEL``:
 
 1. R̄\ :sub:`s` = (Re >> w, Im >> w), 28 bits each.
-2. U is the set of complete elements with R̄\ :sub:`s` not zero on both
-   rails. If U is empty, nothing changes.
+2. U is the set of complete elements with R̄\ :sub:`s` not zero on at least
+   one rail. If U is empty, nothing changes.
 3. ρ = Σ\ :sub:`s∈U` g\ :sub:`s` R̄\ :sub:`s` (complex, exact, 51 bits).
    If ρ is zero, nothing changes.
 4. ρ̃ = ρ >> v, with ``v`` the smallest shift that brings both rails into
