@@ -101,8 +101,9 @@ MAC receive
 
 The receiver waits for at least one preamble byte (0x55) and the SFD (0xD5),
 then stores every byte while ``RX_DV`` is set, FCS included. A byte other
-than 0x55 or 0xD5 before the SFD discards the frame. At the end of the frame
-the FCS residue, any receive error and the length are checked.
+than 0x55 or 0xD5 before the SFD discards the frame without counting it.
+At the end of the frame the FCS residue, any receive error and the length
+are checked.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +196,9 @@ An ARP reply goes to the requester's MAC address and carries the station's
 MAC and IPv4 addresses as sender. A response is addressed from the MAC,
 IPv4 address and port that its request was sent to and goes to the source
 of the request, so a write to ``STATION_IPV4`` is answered from the old
-address. Its IPv4 header has TTL 64, DF set, no options and an
-identification that counts the responses since the last ``clk_eth`` reset.
+address. Its IPv4 header has TTL 64, DF set and no options. The
+identification is 0 in the first IPv4 packet after a ``clk_eth`` reset and
+increases by one with every response and every telemetry packet.
 The UDP checksum is always computed, and a computed value of 0 is sent as
 0xFFFF.
 
