@@ -62,7 +62,8 @@ Request
 
 A request whose length is not exactly 20 + 8 ``COUNT`` bytes, whose
 ``VERSION`` or ``KIND`` is unknown, or whose ``COUNT`` exceeds 64 is
-malformed.
+malformed. For a snapshot block read or a set boot tag, ``COUNT`` is used
+only in these checks, and the bytes after byte 19 are ignored.
 
 Response
 --------
