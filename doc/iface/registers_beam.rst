@@ -92,8 +92,9 @@ Registers
      -
      -
      - 3
-     - commit lost: a reset cancelled the swap of an accepted ``COMMIT``
-       before a handover proved it; cleared by the next accepted ``COMMIT``
+     - commit lost: a reset of ``clk_dp`` cancelled the swap of an accepted
+       ``COMMIT`` before a handover proved it; cleared by the next accepted
+       ``COMMIT``, and with the tables by a reset of ``clk_ctl``
    * -
      -
      -
