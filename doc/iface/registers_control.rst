@@ -2,7 +2,9 @@ Control and supervision (0x0000)
 --------------------------------
 
 The control block runs in ``clk_ctl``. It answers every access within two
-cycles and is never in reset while the register bus is running.
+cycles and is never in reset while the register bus is running. Writes to
+its read-only registers are ignored and answered with status 0, and every
+address of the unit that is not listed is answered with status 3.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +166,3 @@ answered while ``clk_ctl`` runs and keep their values through a reset of
 
 A write to ``ALARM`` and an event of the same bit in one cycle leave the
 bit set, and a write to a counter in the cycle of its event leaves it at 1.
-Writes to ``CONDITION`` and ``BEAM_HOLD`` are ignored and answered with
-status 0. The other addresses from 0x0024 to 0x00FF are answered with
-status 3.

@@ -4,9 +4,10 @@ Beam output link (0x4000)
 The registers of the output link sit in ``clk_ctl``. Their content comes
 from ``clk_out`` and ``clk_dp`` as snapshots, refreshed about every
 100 ns. Until the first snapshot after a reset of either domain has
-arrived, every access to the unit is refused with status 1. Only the low
-12 address bits are decoded. Writes to read-only registers are ignored and
-answered with status 0.
+arrived, every access to a listed register is refused with status 1. Only
+the low 12 address bits are decoded. Writes to read-only registers are
+ignored and answered with status 0, and every address of the unit that is
+not listed is answered with status 3.
 
 .. list-table::
    :header-rows: 1
