@@ -121,8 +121,10 @@ so its response can be lost. What each reset does is stated in the design
 specification, section Resets.
 
 ``LED`` selects the LED drive. With bit 4 clear, ``led[0]`` shows the main
-PLL lock, ``led[1]`` and ``led[2]`` show links A and B in ``LOCKED``, and
-``led[3]`` toggles every 16 ms. With bit 4 set, the LEDs show bits 3:0.
+PLL lock, ``led[1]`` and ``led[2]`` are set while the link A and link B
+receiver states of ``STATUS`` read ``LOCKED``, and ``led[3]`` toggles every
+16 ms. Those states stay ``LOCKED`` while a link's forwarded clock is
+stopped. With bit 4 set, the LEDs show bits 3:0.
 
 Supervision
 ~~~~~~~~~~~
