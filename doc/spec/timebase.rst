@@ -274,8 +274,11 @@ e\ :sub:`B`) + M, playout starts with the later of the two join indices
 and both links are joined from there. The measured skew is stored and
 marked known. Otherwise, on the arrival of that frame, the schedule is
 anchored provisionally on ``X`` alone (S = e\ :sub:`X` + M) and playout
-starts with J\ :sub:`X`. ``PROVISIONAL`` is set for every index of a
-provisional schedule.
+starts with J\ :sub:`X`. The same happens when the other link is measured
+in the wait but the earlier link's margin under max(e\ :sub:`A`,
+e\ :sub:`B`) + M would exceed ``MAX_LEAD``, and the other link is then
+refused, whichever of the two is later. ``PROVISIONAL`` is set for every
+index of a provisional schedule.
 
 Relock and re-anchor
 --------------------
