@@ -353,7 +353,7 @@ reset of ``clk_ctl``, and counters are 32 bits and wrap.
      -
      -
      - 15:8
-     - status register 1 of the flash, as last read
+     - status register 1 of the flash, from the last complete status byte
    * - 0x5001
      - ``FLASH_ADDRESS``
      - RW
