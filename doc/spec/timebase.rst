@@ -319,8 +319,8 @@ Re-anchor gap
 
 At a re-anchor for join index J, the old schedule plays up to and including
 index J - 18, and the new schedule starts with index J. The 17 indices
-J - 17 to J - 1 are not played and no beam frames are sent for them,
-whichever way the schedule moves. ``ANCHOR_EPOCH`` increments from index J.
+J - 17 to J - 1 are not played and no beam frames are sent for them.
+``ANCHOR_EPOCH`` increments from index J.
 The output framer uses the gap to restart: it finishes the frame in
 progress, flushes its crossing FIFO and phases its frame counter again on
 the frame-start toggle of index J, so the latency after the gap is again
@@ -330,7 +330,9 @@ With moves of at most 16 samples earlier, which covers links 16 samples
 apart, the old schedule always finishes J - 18 before J starts. A larger
 move ends the old playout at the last period boundary that leaves room for
 the new start. When the decision comes after the old schedule has passed
-J - 18, the old playout ends at the next period boundary.
+J - 18, the old playout ends at the next period boundary. It then plays
+beyond J - 18, up to the index in playout when the decision takes effect,
+so fewer indices are skipped.
 
 Only one decision is in progress at a time. A request measured while a
 re-anchor gap is pending is decided on the first arrival after the new
