@@ -258,6 +258,10 @@ k\ :sub:`d` + 79 at the earliest, 19.3 µs later. A link that was lost
 rejoins about 48 frames (12 µs) after its frames return. Both are well
 within 10 ms.
 
+The schedule keeps playing, with every element zero, while neither link is
+joined. Both links then rejoin at their join indices without a re-anchor,
+unless a relock finds a changed arrival.
+
 Cold anchor
 -----------
 
