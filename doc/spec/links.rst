@@ -356,8 +356,9 @@ Frames that are good but lie before a restart index do not count, and a
 link without frames does not leave ``HUNT``, so neither a refused join nor
 an outage starts a sweep.
 
-A sweep that a reset interrupts starts again from tap 0 at the next marker,
-because the link is not yet trained. Until that sweep ends, ``DELAY_STATE`` keeps the
+A sweep that a reset interrupts, a retrain sweep included, starts again
+from tap 0 at the next marker, because the link is not trained until a
+sweep ends with a window. Until that sweep ends, ``DELAY_STATE`` keeps the
 result of the last complete sweep, so its tap field can differ from the tap
 at which the cut sweep left the delay lines.
 
