@@ -49,9 +49,9 @@ Figures marked * are assumed. Where no figure was found, the table says so.
      - as grade 8
      - closes
    * - flash
-     - controller not built
-     - controller not built
-     - budget in section Flash update
+     - budget at 12.288 MHz in section Flash update
+     - as grade 8
+     - as section Flash update states
 
 Sources
 -------
@@ -489,9 +489,8 @@ the 10 ns of the management interface. A read bit driven by the PHY up to
 300 ns after a rising edge is taken at the next rising edge, 512 ns later,
 through a two-flop synchronizer, which leaves about 188 ns.
 
-The flash controller is not built, so chip select is held high, the clock
-low and the data released. Its budget at 12.288 MHz is in section Flash
-update.
+The flash controller drives the flash pins at 12.288 MHz, and its budget
+is in section Flash update.
 
 ``ref_clk`` and ``osc_clk`` feed PLL input pins. ``reset_n`` and
 ``phy_int_n`` are asynchronous and synchronized, and ``phy_reset_n`` and the
