@@ -401,10 +401,10 @@ is sent until the new schedule starts.
 A reset of one link domain alone returns its receiver to ``HUNT`` and holds
 that link's crossing in reset at both ends. The timebase freezes the link's
 tracker, so the frames completed before the reset reached ``clk_dp`` still
-play, and later indices count as missing. When the reset comes from a
-stopped forwarded clock, the last frame sent before the stop is not
-delivered either, because the receiver needs clock edges after its CRC word
-to write the frame's tag. The link then drops after
+play, and later indices count as missing. When the link's forwarded clock
+stops, the last frame sent before the stop is not delivered either, because
+the receiver needs clock edges after its CRC word to write the frame's tag.
+The link then drops after
 ``DROP_FRAMES`` indices, or stays joined if its relock request is accepted
 first, and rejoins at its new join index. The other link, the schedule and
 the skew are unaffected unless the relock finds a changed arrival, which
