@@ -2,7 +2,9 @@ Control and supervision (0x0000)
 --------------------------------
 
 The control block runs in ``clk_ctl``. It answers every access within two
-cycles and is never in reset while the register bus is running.
+cycles and is never in reset while the register bus is running. Writes to
+its read-only registers are ignored and answered with status 0, and every
+address of the unit that is not listed is answered with status 3.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +121,10 @@ so its response can be lost. What each reset does is stated in the design
 specification, section Resets.
 
 ``LED`` selects the LED drive. With bit 4 clear, ``led[0]`` shows the main
-PLL lock, ``led[1]`` and ``led[2]`` show links A and B in ``LOCKED``, and
-``led[3]`` toggles every 16 ms. With bit 4 set, the LEDs show bits 3:0.
+PLL lock, ``led[1]`` and ``led[2]`` are set while the link A and link B
+receiver states of ``STATUS`` read ``LOCKED``, and ``led[3]`` toggles every
+16 ms. Those states stay ``LOCKED`` while a link's forwarded clock is
+stopped. With bit 4 set, the LEDs show bits 3:0.
 
 Supervision
 ~~~~~~~~~~~
@@ -164,6 +168,3 @@ answered while ``clk_ctl`` runs and keep their values through a reset of
 
 A write to ``ALARM`` and an event of the same bit in one cycle leave the
 bit set, and a write to a counter in the cycle of its event leaves it at 1.
-Writes to ``CONDITION`` and ``BEAM_HOLD`` are ignored and answered with
-status 0. The other addresses from 0x0024 to 0x00FF are answered with
-status 3.

@@ -160,7 +160,9 @@ The receiver aligns bits and words in fabric. In state ``HUNT`` it looks
 for the first four-bit run of ones on the frame lane that follows a zero, at
 any of the four bit offsets within a word period, and takes that word as
 word 0. It then enters ``COUNT`` with the offset fixed and a free-running
-word counter.
+word counter. The frame whose marker ``HUNT`` finds is the first frame
+judged in ``COUNT``, so a link whose frames return at index b with its
+clock running locks with k\ :sub:`L` = b + 7 and joins at J = b + 47.
 
 Once per frame slot (30 words) the receiver judges the frame. A frame is
 good when the frame lane carries 1111 in word 0 at the aligned offset, the
@@ -256,6 +258,10 @@ k\ :sub:`d` + 79 at the earliest, 19.3 µs later. A link that was lost
 rejoins about 48 frames (12 µs) after its frames return. Both are well
 within 10 ms.
 
+The schedule keeps playing, with every element zero, while neither link is
+joined. Both links then rejoin at their join indices without a re-anchor,
+unless a relock finds a changed arrival.
+
 Cold anchor
 -----------
 
@@ -272,8 +278,11 @@ e\ :sub:`B`) + M, playout starts with the later of the two join indices
 and both links are joined from there. The measured skew is stored and
 marked known. Otherwise, on the arrival of that frame, the schedule is
 anchored provisionally on ``X`` alone (S = e\ :sub:`X` + M) and playout
-starts with J\ :sub:`X`. ``PROVISIONAL`` is set for every index of a
-provisional schedule.
+starts with J\ :sub:`X`. The same happens when the other link is measured
+in the wait but the earlier link's margin under max(e\ :sub:`A`,
+e\ :sub:`B`) + M would exceed ``MAX_LEAD``, and the other link is then
+refused, whichever of the two is later. ``PROVISIONAL`` is set for every
+index of a provisional schedule.
 
 Relock and re-anchor
 --------------------
@@ -314,8 +323,8 @@ Re-anchor gap
 
 At a re-anchor for join index J, the old schedule plays up to and including
 index J - 18, and the new schedule starts with index J. The 17 indices
-J - 17 to J - 1 are not played and no beam frames are sent for them,
-whichever way the schedule moves. ``ANCHOR_EPOCH`` increments from index J.
+J - 17 to J - 1 are not played and no beam frames are sent for them.
+``ANCHOR_EPOCH`` increments from index J.
 The output framer uses the gap to restart: it finishes the frame in
 progress, flushes its crossing FIFO and phases its frame counter again on
 the frame-start toggle of index J, so the latency after the gap is again
@@ -325,7 +334,9 @@ With moves of at most 16 samples earlier, which covers links 16 samples
 apart, the old schedule always finishes J - 18 before J starts. A larger
 move ends the old playout at the last period boundary that leaves room for
 the new start. When the decision comes after the old schedule has passed
-J - 18, the old playout ends at the next period boundary.
+J - 18, the old playout ends at the next period boundary. It then plays
+beyond J - 18, up to the index in playout when the decision takes effect,
+so fewer indices are skipped.
 
 Only one decision is in progress at a time. A request measured while a
 re-anchor gap is pending is decided on the first arrival after the new
@@ -390,7 +401,10 @@ is sent until the new schedule starts.
 A reset of one link domain alone returns its receiver to ``HUNT`` and holds
 that link's crossing in reset at both ends. The timebase freezes the link's
 tracker, so the frames completed before the reset reached ``clk_dp`` still
-play, and later indices count as missing. The link then drops after
+play, and later indices count as missing. When the link's forwarded clock
+stops, the last frame sent before the stop is not delivered either, because
+the receiver needs clock edges after its CRC word to write the frame's tag.
+The link then drops after
 ``DROP_FRAMES`` indices, or stays joined if its relock request is accepted
 first, and rejoins at its new join index. The other link, the schedule and
 the skew are unaffected unless the relock finds a changed arrival, which
