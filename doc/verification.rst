@@ -246,6 +246,14 @@ file with a known fault, made in the run's own build folder.
        read port
      - a ``clk_ctl`` reset during a window or a solve, a late apply of
        solved gains
+   * - ``timed_check``
+     - ``GAIN_APPLY``, ``TONE_START`` and ``HOLD_CLEAR`` one sample ahead,
+       with pair 0 of the named sample moved over every cycle from 24
+       cycles after the command reaches ``clk_dp`` to 2 cycles before it:
+       ``now``, the status, the sample that takes the effect (gain epoch
+       and corrected pairs, the window's counts, the hold view and
+       ``HOLD_ANY``), the end of ``GAIN_STATUS`` and ``GAIN_APPLIED``
+     - ``HOLD_SET``, index jumps, resets during a check
    * - ``tone_solve``
      - nine windows against the section's own integer steps, the model's
        solve compared with them: complete, link B cut after a 40 degree
@@ -786,12 +794,11 @@ is not reached says so.
    * - a timed command and the index it names, in the same sample
      - ``COMMIT``: the engine smoke run's sweep of request targets from
        k - 3 to k + 40 (design specification, Beam engine, Smoke check).
-       ``HOLD_SET``, ``HOLD_CLEAR`` and ``GAIN_APPLY``: not reached at the
-       same sample, because neither unit test knows the index in play to
-       the sample when its command arrives. A ``HOLD_SET`` that the
-       adaptation unit test issued naming the sample of its issue was
-       checked only in a later sample, so the attempt was not kept.
-       Indices already played are refused in ``tests/unit/adapt``,
+       ``HOLD_CLEAR``, ``TONE_START`` and ``GAIN_APPLY``:
+       ``tests/unit/timed_check``, with pair 0 of the named sample from 24
+       cycles after the command reaches ``clk_dp`` to 2 cycles before it.
+       ``HOLD_SET`` passes the same check and is not run there. Indices
+       already played are refused in ``tests/unit/adapt``,
        ``tests/unit/calib`` and ``timed_commands``
    * - two timed commands to one target
      - ``tests/unit/adapt`` (a second hold command of beam 6, a second

@@ -59,12 +59,15 @@ Timed commands
 Every change that alters a beam frame takes effect at a stated sample index.
 Such a change is staged by ordinary writes and then applied by a timed
 command, a write to the unit's apply register whose data is the effective
-index ``n``. The command crosses to ``clk_dp``, where the timebase compares
-it with the index ``now`` being played out in that cycle. It is accepted
-when (n - now) mod 2\ :sup:`32`, read as a signed 32-bit value, lies in
-1 to 4,194,304 (1.024 s), and it then takes effect at the start of sample
-``n``. Otherwise it is refused as late with status 2. Either way the read
-data of the response is ``now``. A unit holds one pending timed command per
+index ``n``. The command crosses to ``clk_dp``, where it is checked
+against ``now``, the index of the last sample that has started in the unit
+that acts on the command. It is accepted when (n - now) mod 2\ :sup:`32`,
+read as a signed 32-bit value, lies in 1 to 4,194,304 (1.024 s), and it
+then takes effect at the start of sample ``n``. Otherwise it is refused as
+late with status 2. A sample that starts while the check is under way
+counts as started, so a command whose sample ``n`` has begun is refused as
+late and never takes effect a sample after ``n``. Either way the read data
+of the response is ``now``. A unit holds one pending timed command per
 target, and a further command to the same target is refused with status 1
 until the pending one has taken effect.
 

@@ -64,17 +64,75 @@ Gain banks
 
 The staged gains are held in ``clk_ctl``. The applied gains are held in two
 banks of LUT RAM that are written from ``clk_ctl`` and read in ``clk_dp``,
-one bank live and one spare. A ``GAIN_APPLY`` at index ``n`` copies all 32
-staged gains into the spare bank, a pair a cycle, and sends ``n`` to
-``clk_dp`` in the cycle of the last bank write, 19 cycles after the copy
-starts. Each bank entry holds the gain and the upper 18 bits of the sum of
-its two rails, which the correction needs. There it is checked against the index of the sample in play,
-which is the index of the last pair 0 seen. When accepted, the banks swap
-at pair 0 of the first sample whose index is at or after ``n``, so every
-pair of sample ``n`` is corrected with the new gains. The swap is reported
-back to ``clk_ctl``, which ends the pending state. A second apply is refused
-with status 1 while one is pending, so the spare bank is never written
-while it can still go live.
+one bank live and one spare. Each bank entry holds the gain and the upper
+18 bits of the sum of its two rails, which the correction needs. A
+``GAIN_APPLY`` at index ``n`` copies all 32 staged gains into the spare
+bank, a pair a cycle, and sends ``n`` to ``clk_dp`` in the cycle of the last
+bank write, 19 cycles after the copy starts. There it is checked as
+described under Timed command check. When accepted, the banks swap at pair
+0 of the first sample whose index is at or after ``n``, which is sample
+``n`` itself while the indices are consecutive, so every pair of sample
+``n`` is corrected with the new gains.
+
+The swap is reported back to ``clk_ctl`` by a toggle, which ends the
+pending state. The toggle can arrive before the answer of the check, or in
+the same cycle, when the swap follows the acceptance closely. The answer
+therefore sets the pending state only while the toggle still shows the
+level that it had when the request left, so every order of the two
+crossings ends it. A second apply is refused with status 1 while one is
+pending, so the spare bank is never written while it can still go live.
+
+Timed command check
+~~~~~~~~~~~~~~~~~~~
+
+``GAIN_APPLY``, ``TONE_START`` and the adaptation unit's ``HOLD_SET`` and
+``HOLD_CLEAR`` each pass through a timed command check of their own
+(``timed_command_check``). The index ``n`` and the payload cross to
+``clk_dp`` on a held bus, and the answer with ``now`` and the late flag
+returns on another. The unit gives the check a start strobe, high in one
+cycle of every played sample, and ``now``, a register that takes the
+index of the sample in the cycle after its strobe.
+
+In the cycle in which the command arrives (cycle 0) the check registers
+n - now, and in cycle 1 it decides. A strobe in cycle 0 or cycle 1 belongs
+to a sample that this difference does not yet include, so the check then
+starts again in cycle 2, with that sample in ``now``, and decides in cycle
+3. Played periods are at least 24 cycles apart, so the second check always
+decides. The acceptance reaches the acting unit in cycle 2, or in cycle 4
+after a second check. Every sample whose strobe came before the cycle of
+the acceptance is counted in ``now``, and a command whose sample ``n`` is
+among them is refused as late. A unit that acts on every sample whose
+strobe comes in or after the cycle of the acceptance therefore takes an
+accepted command at pair 0 of sample ``n`` and never a sample later. Each
+unit's strobe is placed to meet this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Command
+     - Strobe and ``now``
+     - Acting unit
+   * - ``GAIN_APPLY``
+     - pair 0 on the raw pair bus, index from the same bus
+     - the bank swap at pair 0 on the input register, a cycle after the
+       raw pair bus, armed a cycle after the acceptance
+   * - ``TONE_START``
+     - as ``GAIN_APPLY``
+     - the window decision on pair 0 of the input register, armed in the
+       cycle of the acceptance
+   * - ``HOLD_SET``, ``HOLD_CLEAR``
+     - pair 0 on the raw pair bus (the adaptation unit's play bus), index
+       from the same bus
+     - the hold view at pair 0 of the same bus, which counts a command
+       accepted in that cycle (Beam output link, Hold view)
+
+Seen on the raw pair bus, ``now`` is the index of the last sample whose
+pair 0 came no later than the cycle after the command reached the check.
+``tests/unit/timed_check`` moves pair 0 of ``n`` over every cycle from 24
+cycles after that arrival to 2 cycles before it, for each of the three
+commands, and checks ``now``, the status, the sample at which the command
+takes effect and, for ``GAIN_APPLY``, the end of the pending state.
 
 Element power
 -------------

@@ -47,8 +47,11 @@ The hold state of every beam is kept once more in ``clk_dp`` for
 the kind of every accepted ``HOLD_SET`` or ``HOLD_CLEAR`` to ``clk_dp``
 with its index ``h``, in the cycle in which ``clk_dp`` accepts it. The beam
 then reads as in hold, or not, from pair 0 of the first sample at or after
-``h``, which is sample ``h`` itself when the command comes in time. A command
-accepted in the cycle of that pair 0 already counts there.
+``h``, which is sample ``h`` itself while the indices are consecutive. A
+command accepted in the cycle of a pair 0 already counts there. The hold
+check refuses a command as late once pair 0 of ``h`` has been played, as
+described under Timed command check in the Calibration section, so an
+accepted command is always in time for sample ``h``.
 
 The view of every beam reads as in hold while the crossing of the hold
 check is in reset. When the crossing leaves reset, each beam takes the

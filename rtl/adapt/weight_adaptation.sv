@@ -379,7 +379,7 @@ module weight_adaptation #(
     .idle(hold_idle), .response(hold_response), .response_late(hold_late),
     .response_now(hold_now), .aborted(hold_aborted),
     .ctl_crossing_rst(hold_ctl_crossing_rst),
-    .dp_now(play_now), .dp_crossing_rst(hold_dp_crossing_rst),
+    .dp_start(play_valid && play_pair == 4'd0), .dp_now(play_now), .dp_crossing_rst(hold_dp_crossing_rst),
     .dp_accept(hold_dp_accept), .dp_index(hold_dp_index), .dp_payload({hold_dp_beam, hold_dp_set})
   );
 

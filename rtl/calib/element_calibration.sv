@@ -49,17 +49,21 @@ module element_calibration (
     in_delivered <= raw_delivered;
   end
 
-  // index in play
+  // index in play for the timed checks, taken from the raw bus a cycle
+  // ahead of the swap and the window, because the apply arms its swap a
+  // cycle after it is accepted
   logic        sample_start;
+  logic        check_start;
   logic [31:0] now_index;
 
   assign sample_start = in_valid && in_pair == 4'd0;
+  assign check_start  = raw_valid && raw_pair == 4'd0;
 
   always_ff @(posedge clk_dp)
     if (rst_dp)
       now_index <= '0;
-    else if (sample_start)
-      now_index <= in_index;
+    else if (check_start)
+      now_index <= raw_index;
 
   // timed apply
   logic        apply_request;
@@ -81,7 +85,7 @@ module element_calibration (
     .idle(apply_idle), .response(apply_response), .response_late(apply_late),
     .response_now(apply_now), .aborted(apply_aborted),
     .ctl_crossing_rst(ctl_crossing_rst),
-    .dp_now(now_index), .dp_crossing_rst(dp_crossing_rst),
+    .dp_start(check_start), .dp_now(now_index), .dp_crossing_rst(dp_crossing_rst),
     .dp_accept(apply_accept), .dp_index(apply_index), .dp_payload(apply_payload)
   );
 
@@ -418,7 +422,7 @@ module element_calibration (
     .idle(tone_idle), .response(tone_response), .response_late(tone_late),
     .response_now(tone_now), .aborted(tone_aborted),
     .ctl_crossing_rst(tone_ctl_rst),
-    .dp_now(now_index), .dp_crossing_rst(tone_dp_rst),
+    .dp_start(check_start), .dp_now(now_index), .dp_crossing_rst(tone_dp_rst),
     .dp_accept(tone_accept), .dp_index(tone_index), .dp_payload(tone_payload)
   );
 
@@ -518,6 +522,7 @@ module element_calibration (
   logic        start;
   logic        gain_write;
   logic        pending;
+  logic        applied_reference;
   logic [31:0] last_apply;
   logic [31:0] applied_count;
   logic [31:0] late_count;
@@ -752,6 +757,7 @@ module element_calibration (
       tone_level     <= 15'd8192;
       tone_delay     <= 16'd2048;
       tone_start     <= '0;
+      applied_reference <= 1'b0;
     end else begin
       reg_ready <= 1'b0;
 
@@ -917,10 +923,13 @@ module element_calibration (
             state <= COPY_END;
         end
 
+        // the swap can reach clk_ctl before the answer does, so the answer
+        // compares the applied level with the one seen as the request left
         CHECK:
-          if (apply_idle)
-            state <= WAIT;
-          else begin
+          if (apply_idle) begin
+            applied_reference <= applied_level;
+            state             <= WAIT;
+          end else begin
             reg_status <= 2'd1;
             reg_ready  <= !internal;
             internal   <= 1'b0;
@@ -943,7 +952,7 @@ module element_calibration (
               late_count <= late_count + 32'd1;
             end else begin
               reg_status <= 2'd0;
-              pending    <= 1'b1;
+              pending    <= applied_level == applied_reference;
               last_apply <= write_data;
             end
           end
@@ -974,7 +983,7 @@ module element_calibration (
     end
 
   logic unused;
-  assign unused = ^{tag_ready, applied_level, apply_payload, reg_address[15:12], swap_distance[30:0],
+  assign unused = ^{tag_ready, apply_payload, reg_address[15:12], swap_distance[30:0],
                     result_ready, window_busy, solve_busy};
 
 endmodule

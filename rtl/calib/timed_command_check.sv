@@ -16,6 +16,7 @@ module timed_command_check #(
   output logic        aborted,
   output logic        ctl_crossing_rst,
 
+  input  logic        dp_start,
   input  logic [31:0] dp_now,
   output logic        dp_crossing_rst,
   output logic        dp_accept,
@@ -47,8 +48,14 @@ module timed_command_check #(
     .dst_valid(arrived), .dst_data({arrived_payload, arrived_index})
   );
 
-  // check against the sample in play, over two cycles
+  // check against the sample in play, over two cycles. A sample that
+  // starts in either cycle is not yet in dp_now, so the check is taken again
+  // a cycle later. Played periods are 24 cycles apart, so the second check
+  // decides.
   logic        checking;
+  logic        rechecking;
+  logic        started;
+  logic        restart;
   logic [31:0] checked_index;
   logic [PAYLOAD_BITS-1:0] checked_payload;
   logic [31:0] checked_now;
@@ -58,18 +65,23 @@ module timed_command_check #(
   always_ff @(posedge clk_dp)
     if (dp_crossing_rst) begin
       checking        <= 1'b0;
+      rechecking      <= 1'b0;
+      started         <= 1'b0;
       checked_index   <= '0;
       checked_payload <= '0;
       checked_now     <= '0;
       distance        <= '0;
     end else begin
-      checking        <= arrived;
+      checking        <= arrived || rechecking;
+      rechecking      <= restart;
+      started         <= dp_start;
       checked_index   <= arrived_index;
       checked_payload <= arrived_payload;
       checked_now     <= dp_now;
       distance        <= arrived_index - dp_now;
     end
 
+  assign restart   = checking && (started || dp_start);
   assign in_window = !distance[31] && distance != 0 && distance <= 32'(wairoa_pkg::TIMED_HORIZON);
 
   always_ff @(posedge clk_dp)
@@ -80,10 +92,10 @@ module timed_command_check #(
       answer_valid <= 1'b0;
       answer_data  <= '0;
     end else begin
-      dp_accept    <= checking && in_window;
+      dp_accept    <= checking && !restart && in_window;
       dp_index     <= checked_index;
       dp_payload   <= checked_payload;
-      answer_valid <= checking;
+      answer_valid <= checking && !restart;
       if (checking)
         answer_data <= {!in_window, checked_now};
     end

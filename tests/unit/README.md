@@ -23,7 +23,7 @@ it unset.
 
 `README_io.md` describes `common`, `linkrx`, `timebase`, `outlink` and
 `eth`, and `README_review.md` describes `relock`, `rephase` and
-`protocol_cases`. Six folders carry their own README.
+`protocol_cases`. Seven folders carry their own README.
 
 | Folder | Unit | Content |
 |---|---|---|
@@ -33,6 +33,7 @@ it unset.
 | `telemetry` | `telemetry` | marks dated to the cycle, skipped and unscheduled marks, every record word, `RECORD` and half order, a drop, and resets of each domain during a collection, against the Telemetry section |
 | `tone_solve` | `element_calibration` | window rules, counts, R, the solve from the section's integer steps, its length against the cycle table, the apply index on every crossbar pair, late applies and resets of either domain |
 | `flash` | `flash_update` | the register bus against a behavioural single-bit SPI flash that fails on any breach of the command, timing, write-enable, busy, page or region rules, in both image regions |
+| `timed_check` | `element_calibration`, `weight_adaptation`, `hold_view` | `GAIN_APPLY`, `TONE_START` and `HOLD_CLEAR` one sample ahead with pair 0 of the named sample at every cycle around the arrival: `now`, status, the sample that takes the effect and the end of `GAIN_STATUS` |
 
 ## Beam engine
 
