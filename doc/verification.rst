@@ -240,10 +240,11 @@ file with a known fault, made in the run's own build folder.
      - seven tone windows against the model (complete, link B cut after a
        30 degree turn of the tone, one link A period lost, 2\ :sup:`10`
        samples, no tone, one ended by a ``clk_dp`` reset, one solved from
-       the gains of 1.0 that the reset left), every report, all R registers
-       and staged gains, refusals while busy, a late start, the solve
-       length, answers within 64 cycles, and assertions on the accumulator
-       read port
+       the gains of 1.0 that the reset left), every report, the six window
+       reports read while ``BUSY`` is set and after it clears, all R
+       registers and staged gains, refusals while busy, a late start, the
+       solve length, answers within 64 cycles, and assertions on the
+       accumulator read port
      - a ``clk_ctl`` reset during a window or a solve, a late apply of
        solved gains
    * - ``timed_check``
@@ -1581,7 +1582,8 @@ yet.
        ``clk_ctl`` reset during a solve, a late apply and a window of
        2\ :sup:`16` samples in ``tests/unit/tone_solve``
    * - tone reports held until the solve ends
-     - ``TONE_STATUS`` is held (commit c8c6dd9, ``tests/unit/tone_solve``).
-       The counts, ``TONE_UPDATED``, ``TONE_APPLY``, E, ``TONE_WINDOWS``
-       and ``TONE_PARTIAL`` still change at the close or during the solve,
-       and no test reads them while ``BUSY`` is set
+     - ``TONE_STATUS`` in ``tests/unit/tone_solve``, and the counts,
+       ``TONE_UPDATED``, ``TONE_APPLY`` and E in ``tests/unit/calib_tone``,
+       each read between two ``TONE_STATUS`` reads through the solve and
+       apply of the second window. ``TONE_WINDOWS`` and ``TONE_PARTIAL``
+       count at the close

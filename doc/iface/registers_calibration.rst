@@ -187,8 +187,13 @@ while ``BUSY`` is set, a write of ``TONE_LENGTH``, ``TONE_LEVEL`` or
 within w + 8 ``clk_ctl`` cycles. ``TONE_START`` is answered as
 ``GAIN_APPLY`` is, and also with status 1 while ``BUSY`` is set or an apply
 is pending. ``GAIN_APPLY`` is answered with status 1 while ``BUSY`` is set.
-The reports of a window change when the solve ends, and ``BUSY`` clears
-after them.
+The reports of a window (the outcome bits of ``TONE_STATUS``,
+``TONE_COUNT_A``, ``TONE_COUNT_B``, ``TONE_UPDATED``, ``TONE_APPLY``,
+``TONE_E_I`` and ``TONE_E_Q``) change together once the solve and the
+apply of its gains have ended, in the cycle in which ``BUSY`` reads clear,
+so a read while ``BUSY`` is set returns those of the window before. A
+window ended by a reset changes only the outcome bits. ``TONE_WINDOWS`` and
+``TONE_PARTIAL`` count when a window closes.
 
 ``GAIN_APPLY`` is answered as follows, within 30 ``clk_ctl`` cycles.
 

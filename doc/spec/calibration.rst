@@ -442,6 +442,16 @@ Reports
 window, read from the accumulators while no window is open. The registers
 are listed in the calibration register map.
 
+The reports of a window are the outcome bits of ``TONE_STATUS``,
+``TONE_COUNT_A``, ``TONE_COUNT_B``, ``TONE_UPDATED``, ``TONE_APPLY``,
+``TONE_E_I`` and ``TONE_E_Q``. They are read from report registers, which
+are loaded together in the first cycle after the window, its solve and the
+apply of its gains have ended, and ``BUSY`` is held for that cycle. A read
+while ``BUSY`` is set therefore returns the reports of the window before,
+and the new reports are in place when ``BUSY`` reads clear. A window ended
+by a reset changes only the outcome bits of ``TONE_STATUS``.
+``TONE_WINDOWS`` and ``TONE_PARTIAL`` count when a window closes.
+
 Estimator resets
 ~~~~~~~~~~~~~~~~
 

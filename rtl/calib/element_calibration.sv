@@ -736,6 +736,35 @@ module element_calibration (
         status_report <= {solve_members, tone_no_tone, tone_was_aborted, tone_was_late, tone_updated};
     end
 
+  // counts, updated inputs, apply index and E of a window that reached its
+  // solve, copied with the status report
+  logic        report_fresh;
+  logic [16:0] report_count_a, report_count_b;
+  logic [31:0] report_updated;
+  logic [31:0] report_apply;
+  logic [16:0] report_e_i, report_e_q;
+
+  always_ff @(posedge clk_ctl)
+    if (rst_ctl) begin
+      report_fresh   <= 1'b0;
+      report_count_a <= '0;
+      report_count_b <= '0;
+      report_updated <= '0;
+      report_apply   <= '0;
+      report_e_i     <= '0;
+      report_e_q     <= '0;
+    end else if (tone_window && result_seen)
+      report_fresh <= 1'b1;
+    else if (report_fresh && !tone_busy) begin
+      report_fresh   <= 1'b0;
+      report_count_a <= tone_count_a;
+      report_count_b <= tone_count_b;
+      report_updated <= solve_updated;
+      report_apply   <= tone_apply;
+      report_e_i     <= solve_e_i;
+      report_e_q     <= solve_e_q;
+    end
+
   always_ff @(posedge clk_ctl)
     if (rst_ctl) begin
       state          <= IDLE;
@@ -871,12 +900,12 @@ module element_calibration (
               4'h4: reg_read_data <= tone_start;
               4'h5: reg_read_data <= {18'd0, status_report[9:4], 3'd0, status_report[3:0],
                                       tone_busy || status_busy};
-              4'h6: reg_read_data <= {15'd0, tone_count_a};
-              4'h7: reg_read_data <= {15'd0, tone_count_b};
-              4'h8: reg_read_data <= solve_updated;
-              4'h9: reg_read_data <= tone_apply;
-              4'ha: reg_read_data <= {{15{solve_e_i[16]}}, solve_e_i};
-              4'hb: reg_read_data <= {{15{solve_e_q[16]}}, solve_e_q};
+              4'h6: reg_read_data <= {15'd0, report_count_a};
+              4'h7: reg_read_data <= {15'd0, report_count_b};
+              4'h8: reg_read_data <= report_updated;
+              4'h9: reg_read_data <= report_apply;
+              4'ha: reg_read_data <= {{15{report_e_i[16]}}, report_e_i};
+              4'hb: reg_read_data <= {{15{report_e_q[16]}}, report_e_q};
               4'hc: reg_read_data <= tone_windows;
               default: reg_read_data <= tone_partial;
             endcase

@@ -14,7 +14,8 @@ FREQ, LENGTH, LEVEL, DELAY, START, STATUS = 0xB0, 0xB1, 0xB2, 0xB3, 0xB4, 0xB5
 COUNT_A, COUNT_B, UPDATED, APPLY, E_I, E_Q, WINDOWS, PARTIAL = 0xB6, 0xB7, 0xB8, 0xB9, 0xBA, 0xBB, 0xBC, 0xBD
 TONE_R = 0xC0
 GAIN_APPLY, GAIN_APPLIED = 0x40, 0x42
-WAIT, WRITE, READ, READ_ANY, TIMED, END = 1, 2, 3, 4, 5, 8
+WAIT, WRITE, READ, READ_ANY, TIMED, REPORT_OLD, REPORT_POLL, END = 1, 2, 3, 4, 5, 6, 7, 8
+REPORTS = (COUNT_A, COUNT_B, UPDATED, APPLY, E_I, E_Q)
 FS = 4.096e6
 FIRST = 0xFFFFF000
 
@@ -79,6 +80,7 @@ def main():
                (WRITE, LEVEL, 0, 1), (READ, LENGTH, 12, 0)]
     gains = np.tile([1 << 15, 0], (32, 1))
     applied = 0
+    reports = None
     for number, (line, length_bits, level, _) in enumerate(plan):
         start = int(indices[line])
         program += [(WRITE, LENGTH, length_bits, 0), (WRITE, LEVEL, level, 0),
@@ -94,6 +96,16 @@ def main():
             # status polled through the solve and its apply, each answer within 64 cycles
             program.append((WAIT, 0, (start + (1 << length_bits) + 1) & 0xFFFFFFFF, 0))
             program += [(READ_ANY, STATUS, 0, 0)] * 4000
+        values = (window.counts[0], window.counts[1], outcome.updated, apply, outcome.e[0] & 0xFFFFFFFF,
+                  outcome.e[1] & 0xFFFFFFFF)
+        if number == 1:
+            # reports polled between two status reads through the solve and its
+            # apply: the first window's while BUSY is set, the second's after
+            program.append((WAIT, 0, (start + (1 << length_bits) + 1) & 0xFFFFFFFF, 0))
+            for _ in range(120):
+                for address, old_value, new_value in zip(REPORTS, reports, values):
+                    program += [(REPORT_OLD, address, old_value, 0), (REPORT_POLL, address, new_value, 0)]
+        reports = values
         program.append((WAIT, 0, (apply + 4) & 0xFFFFFFFF, 0))
         status = (int(outcome.changed) << 1) | (int(not outcome.changed) << 4) | (outcome.members << 8)
         partial = sum(1 for earlier in plan[:number + 1]

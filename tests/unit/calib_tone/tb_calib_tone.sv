@@ -2,7 +2,9 @@ module tb_calib_tone;
 
   localparam int MAX_PERIODS  = 16384;
   localparam int MAX_COMMANDS = 8192;
-  localparam int WAIT = 1, WRITE = 2, READ = 3, READ_ANY = 4, TIMED = 5, END = 8;
+  localparam int WAIT = 1, WRITE = 2, READ = 3, READ_ANY = 4, TIMED = 5, REPORT_OLD = 6, REPORT_POLL = 7,
+                 END = 8;
+  localparam logic [15:0] TONE_STATUS = 16'h20B5;
   localparam int REPLY_LIMIT = 20000;
   localparam real DP_HALF = 5.086;
 
@@ -165,6 +167,8 @@ module tb_calib_tone;
     logic [31:0] data, value;
     logic [3:0]  expected_status;
     logic [1:0]  status;
+    logic [31:0] report_old, status_before, status_after;
+    int          reports_busy, reports_done;
 
     rst_ctl = 1'b1;
     {reg_valid, reg_write, reg_address, reg_write_data} = '0;
@@ -195,9 +199,30 @@ module tb_calib_tone;
           check(status == expected_status[1:0],
                 $sformatf("command %0d read %h status %0d, expected %0d", n, address, status, expected_status));
         end
+        REPORT_OLD:
+          report_old = data;
+        // a report read between two status reads: the last window's while
+        // BUSY stays set, the new one's once BUSY has cleared
+        REPORT_POLL: begin
+          access(1'b0, TONE_STATUS, 32'd0, status_before, status);
+          access(1'b0, address, 32'd0, value, status);
+          access(1'b0, TONE_STATUS, 32'd0, status_after, status);
+          if (status_before[0] && status_after[0]) begin
+            reports_busy++;
+            check(value === report_old,
+                  $sformatf("command %0d read %h while BUSY gave %h, expected %h of the last window", n, address,
+                            value, report_old));
+          end else if (!status_before[0]) begin
+            reports_done++;
+            check(value === data,
+                  $sformatf("command %0d read %h after BUSY gave %h, expected %h", n, address, value, data));
+          end
+        end
         default: break;
       endcase
     end
+    $display("report reads while BUSY %0d, after %0d", reports_busy, reports_done);
+    check(reports_busy > 0 && reports_done > 0, "report reads did not meet both sides of BUSY");
     $display("longest solve %0d clk_ctl cycles", solve_longest);
     $display("accesses that met an internal apply: %0d", accesses_in_apply);
     check(accesses_in_apply > 0, "no access met an internal apply");

@@ -36,8 +36,13 @@ accumulators are written only while a window is open and read by
 `clk_ctl` only while none is. Every access must be answered within 64
 `clk_ctl` cycles. After the first window `TONE_STATUS` is polled 4,000
 times through the solve and the apply of its gains, and at least one
-access must meet that apply. Every solve must end within the 11,354
-cycles of the specification, and the longest is printed.
+access must meet that apply. After the second window each of
+`TONE_COUNT_A`, `TONE_COUNT_B`, `TONE_UPDATED`, `TONE_APPLY`, `TONE_E_I`
+and `TONE_E_Q` is read 120 times between two `TONE_STATUS` reads, through
+the solve and the apply. A read with `BUSY` set before and after it must
+give the first window's value, one with `BUSY` clear before it the second
+window's, and both kinds must occur. Every solve must end within the
+11,354 cycles of the specification, and the longest is printed.
 
 The generator also checks the model: after every update, the tone
 corrected by the new gains must have one phase over all 32 inputs to
@@ -67,6 +72,14 @@ in the list.
 
 After window 7, `TONE_STATUS`, `TONE_WINDOWS`, `TONE_UPDATED`,
 `GAIN_APPLIED` and the 64 staged gains are checked.
+
+Before the window reports were copied as `BUSY` clears (commit 5da2fab)
+the folder gave 18,851 passed and 626 failed: every one of the 626 reads
+made while `BUSY` was set gave the second window's value, for example
+`read 20b7 while BUSY gave 000001c3, expected 00000100 of the last
+window` (the count of link B with its 61 missing periods). With the
+copies it gives 19,477 passed, 626 of them reads while `BUSY` was set and
+93 after it cleared.
 
 Not covered here: a `clk_ctl` reset during a window or a solve, a
 `clk_dp` reset during a solve, a late apply of solved gains, and the

@@ -134,7 +134,5 @@ new message except where noted: `count_link` 43,146 failed and `incomplete`
 A start that is late, a `clk_dp` reset during a solve or with an
 apply pending, a `clk_ctl` reset while the window is open, `GAIN_APPLIED`,
 the tone through saturated gains, and element power while the tone plays.
-Only `TONE_STATUS` is polled while `BUSY` is set. The other reports
-(`TONE_COUNT_A`, `TONE_COUNT_B`, `TONE_UPDATED`, `TONE_APPLY`, `TONE_E_I`,
-`TONE_E_Q`, `TONE_WINDOWS`, `TONE_PARTIAL`) still change at the close or
-during the solve, before `BUSY` clears.
+Only `TONE_STATUS` is polled while `BUSY` is set here. The other window
+reports are read while `BUSY` is set in `calib_tone`.
