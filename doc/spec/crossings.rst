@@ -357,6 +357,15 @@ Control clock and datapath
      - held bus, both ways
      - one command in flight
      - ``adaptation.hold_check.bridge``
+   * - ``clk_ctl``
+     - ``clk_dp``
+     - hold state after the last accepted hold command, one bit a beam,
+       into the hold view (``holds.state_sync``)
+     - level
+     - loaded once, in the first cycle after the ``clk_dp`` end leaves
+       reset, at least 6 ``clk_dp`` cycles after the state has passed the
+       synchronizer (Hold state load, below)
+     - ``adaptation.hold_check.bridge``
    * - ``clk_dp``
      - ``clk_ctl``
      - adaptation window states, 512 × 4 bits, LUT RAM read without a
@@ -386,6 +395,58 @@ Control clock and datapath
      - held bus
      - continuous, each word held until acknowledged
      - ``output_link.core.status_dp_bridge``
+
+Hold state load
+~~~~~~~~~~~~~~~
+
+The hold view takes the hold state of every beam from ``clk_ctl`` in one
+cycle only, the first after the ``clk_dp`` end of
+``adaptation.hold_check.bridge`` leaves reset. From then on it follows the
+accepted commands, which the hold check passes to it directly. No command
+is accepted while either end of the bridge is held, so the state changes
+during a handshake only in three ways. A ``clk_ctl`` reset sets every beam
+to hold in the edge that raises the ``clk_ctl`` crossing reset. A lost
+commit sets the beam's hold in the edge after the first cycle of that
+crossing reset, and so does, at the latest, a command whose answer reached
+``clk_ctl`` in the cycle before it. A commit needs its beam in hold, so a
+commit lost later in the same crossing reset finds the state already set
+and changes nothing.
+
+With T\ :sub:`c` and T\ :sub:`d` the ``clk_ctl`` and ``clk_dp`` periods,
+one cycle for every register and at least one receiving cycle for a
+synchronizer, a handshake requested at the ``clk_dp`` end runs as follows
+from the edge R in which the ``clk_ctl`` end sees the flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Earliest time after R
+   * - acknowledge of the ``clk_ctl`` end set
+     - T\ :sub:`c`
+   * - ``clk_ctl`` crossing reset high
+     - 2 T\ :sub:`c`
+   * - flag of the ``clk_dp`` end dropped
+     - T\ :sub:`c` + 2 T\ :sub:`d`
+   * - acknowledge cleared
+     - 3 T\ :sub:`c` + 2 T\ :sub:`d`
+   * - ``clk_dp`` end no longer held
+     - 3 T\ :sub:`c` + 4 T\ :sub:`d`
+   * - ``clk_dp`` crossing reset falls
+     - 3 T\ :sub:`c` + 9 T\ :sub:`d`
+   * - hold state loaded
+     - 3 T\ :sub:`c` + 10 T\ :sub:`d`
+
+Both are written 3 T\ :sub:`c` after R at the latest, so the load comes at
+least 10 T\ :sub:`d` after the latest change and takes the synchronizer's
+output of the cycle before. The synchronizer passes a change within
+2 T\ :sub:`d` plus the routed delay, which is below T\ :sub:`d` by the
+Routed delay bound, so at least 6 T\ :sub:`d` (61 ns) are left. A handshake requested at the ``clk_ctl`` end changes the state in
+its first edge, and its ``clk_dp`` end falls at least 2 T\ :sub:`c` +
+9 T\ :sub:`d` later, so its margin is larger. A synchronizer stage of the
+handshake that settles late only delays the release, and one in the hold
+state's synchronizer takes one cycle of the margin.
 
 Output link
 -----------

@@ -54,12 +54,14 @@ described under Timed command check in the Calibration section, so an
 accepted command is always in time for sample ``h``.
 
 The view of every beam reads as in hold while the crossing of the hold
-check is in reset. When the crossing leaves reset, each beam takes the
-state after the last accepted hold command from ``clk_ctl``. After a reset
-of ``clk_ctl`` that is hold for every beam, as the adaptation unit holds
-them all. After a reset of ``clk_dp`` alone, a hold command accepted before
-the reset but due after it shows from the first sample after the reset
-rather than from its index.
+check is in reset. In the first cycle after the crossing leaves reset, each
+beam takes the state after the last accepted hold command from
+``clk_ctl``, through a two-flop synchronizer. The Clock-domain crossings
+section bounds the last change of that state against this load. After a
+reset of ``clk_ctl`` that is hold for every beam, as the adaptation unit
+holds them all. After a reset of ``clk_dp`` alone, a hold command accepted
+before the reset but due after it shows from the first sample after the
+reset rather than from its index.
 
 Framer
 ------

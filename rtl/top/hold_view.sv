@@ -23,7 +23,9 @@ module hold_view #(
   endfunction
 
   // state after the last accepted command, read from clk_ctl only when the
-  // crossing leaves reset; no command can be accepted while it is in reset
+  // crossing leaves reset. No command is accepted while it is in reset, and
+  // its handshake puts the load at least ten cycles after the last change
+  // that the state can take meanwhile (a lost commit)
   logic [NUM_BEAMS-1:0] state_seen;
   logic                 reloading;
 
