@@ -552,3 +552,28 @@ bank from registered staged values and answers a ``POWER_s`` read through
 one more register after the block RAM. Without the first two registers
 the LUT RAM read fed the answer multiplexer directly and ``clk_ctl``
 reached only 119.9 to 131.3 MHz in the unit without the estimator.
+
+The window report registers and the second check of the timed command
+checks were measured with the same script on seeds 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - LUT4
+     - TRELLIS_FF
+     - ``clk_dp`` Fmax
+     - ``clk_ctl`` Fmax
+   * - commit 5da2fab
+     - 4,236
+     - 5,108
+     - 142.6, 143.0 MHz
+     - 133.7, 143.6 MHz
+   * - commit 2751863
+     - 4,207
+     - 5,246
+     - 142.9, 150.0 MHz
+     - 150.5, 149.5 MHz
+
+The 138 added flip-flops are the six report registers and the check's
+state. CCU2C, LUT RAM, block RAM and multipliers are unchanged.
