@@ -240,12 +240,21 @@ file with a known fault, made in the run's own build folder.
      - seven tone windows against the model (complete, link B cut after a
        30 degree turn of the tone, one link A period lost, 2\ :sup:`10`
        samples, no tone, one ended by a ``clk_dp`` reset, one solved from
-       the gains of 1.0 that the reset left), every report, all R registers
-       and staged gains, refusals while busy, a late start, the solve
-       length, answers within 64 cycles, and assertions on the accumulator
-       read port
+       the gains of 1.0 that the reset left), every report, the six window
+       reports read while ``BUSY`` is set and after it clears, all R
+       registers and staged gains, refusals while busy, a late start, the
+       solve length, answers within 64 cycles, and assertions on the
+       accumulator read port
      - a ``clk_ctl`` reset during a window or a solve, a late apply of
        solved gains
+   * - ``timed_check``
+     - ``GAIN_APPLY``, ``TONE_START`` and ``HOLD_CLEAR`` one sample ahead,
+       with pair 0 of the named sample moved over every cycle from 24
+       cycles after the command reaches ``clk_dp`` to 2 cycles before it:
+       ``now``, the status, the sample that takes the effect (gain epoch
+       and corrected pairs, the window's counts, the hold view and
+       ``HOLD_ANY``), the end of ``GAIN_STATUS`` and ``GAIN_APPLIED``
+     - ``HOLD_SET``, index jumps, resets during a check
    * - ``tone_solve``
      - nine windows against the section's own integer steps, the model's
        solve compared with them: complete, link B cut after a 40 degree
@@ -786,12 +795,11 @@ is not reached says so.
    * - a timed command and the index it names, in the same sample
      - ``COMMIT``: the engine smoke run's sweep of request targets from
        k - 3 to k + 40 (design specification, Beam engine, Smoke check).
-       ``HOLD_SET``, ``HOLD_CLEAR`` and ``GAIN_APPLY``: not reached at the
-       same sample, because neither unit test knows the index in play to
-       the sample when its command arrives. A ``HOLD_SET`` that the
-       adaptation unit test issued naming the sample of its issue was
-       checked only in a later sample, so the attempt was not kept.
-       Indices already played are refused in ``tests/unit/adapt``,
+       ``HOLD_CLEAR``, ``TONE_START`` and ``GAIN_APPLY``:
+       ``tests/unit/timed_check``, with pair 0 of the named sample from 24
+       cycles after the command reaches ``clk_dp`` to 2 cycles before it.
+       ``HOLD_SET`` passes the same check and is not run there. Indices
+       already played are refused in ``tests/unit/adapt``,
        ``tests/unit/calib`` and ``timed_commands``
    * - two timed commands to one target
      - ``tests/unit/adapt`` (a second hold command of beam 6, a second
@@ -1584,7 +1592,8 @@ yet.
        ``clk_ctl`` reset during a solve, a late apply and a window of
        2\ :sup:`16` samples in ``tests/unit/tone_solve``
    * - tone reports held until the solve ends
-     - ``TONE_STATUS`` is held (commit c8c6dd9, ``tests/unit/tone_solve``).
-       The counts, ``TONE_UPDATED``, ``TONE_APPLY``, E, ``TONE_WINDOWS``
-       and ``TONE_PARTIAL`` still change at the close or during the solve,
-       and no test reads them while ``BUSY`` is set
+     - ``TONE_STATUS`` in ``tests/unit/tone_solve``, and the counts,
+       ``TONE_UPDATED``, ``TONE_APPLY`` and E in ``tests/unit/calib_tone``,
+       each read between two ``TONE_STATUS`` reads through the solve and
+       apply of the second window. ``TONE_WINDOWS`` and ``TONE_PARTIAL``
+       count at the close
