@@ -303,6 +303,20 @@ This covers the provisional anchor (the later link arrives for the first
 time), a link that returns later than before (link B was 2 samples late
 and now is 5), and one that returns earlier (from 10 samples late to 2).
 
+Both links often relock within a frame or two of each other, after a
+``clk_dp`` reset or when one outage of both links ends. The first request
+measured anchors the schedule, at once with the known skew, or re-anchors
+it, and the second is decided against that pending schedule as stated
+under Re-anchor gap. When the skew is unchanged, the second link is within
+``ANCHOR_TOLERANCE`` of the pending schedule, so both links join it without
+a refusal and without a second re-anchor, each from its own J or from the
+first index of the new schedule if that is later. No restart message is
+sent, so supervision counts one ``LINK_DROP`` for each link. When the skew
+has changed by more than the tolerance, the second request moves the
+schedule again. It is then decided on its first arrival after the new
+schedule has started, and it is refused when its J is less than two indices
+ahead of the index in playout, so that link joins after its next lock.
+
 Whenever both links are joined, the skew is measured again at every
 arrival of link B and stored as known. The skew register keeps its value
 through every reset but the power-up reset, and the host can write it,
@@ -327,9 +341,15 @@ move ends the old playout at the last period boundary that leaves room for
 the new start. When the decision comes after the old schedule has passed
 J - 18, the old playout ends at the next period boundary.
 
-Only one decision is in progress at a time. A request measured while a
-re-anchor gap is pending is decided on the first arrival after the new
-schedule has started.
+Only one decision is in progress at a time, and a request measured while
+another is being decided is measured again on its next arrival. While a
+new schedule is pending, after a cold anchor or in a re-anchor gap,
+requests are decided against that schedule. A request within
+``ANCHOR_TOLERANCE`` of it joins at its J, or from the first index of the
+new schedule if that is later. A request that would move the pending
+schedule again is measured again on every arrival and decided on the first
+arrival after the new schedule has started, so one gap is completed before
+the next re-anchor.
 
 Outputs to later units
 ----------------------

@@ -381,7 +381,7 @@ module timebase (
     end
 
   assign decide        = decision_stage[7];
-  assign decision_busy = start_pending || decision_stage != '0;
+  assign decision_busy = decision_stage != '0;
 
   // host access, answered from clk_dp
   logic        access_valid;
@@ -504,9 +504,11 @@ module timebase (
         end
       end
 
-      // one decision a cycle, a second request waits for its next arrival
+      // one decision a cycle, a second request waits for its next arrival;
+      // a request that would move a pending schedule again stays requested
+      // until the new schedule has started
       if (decide) begin
-        if (!decide_expiry)
+        if (!decide_expiry && !(outcome[8] && start_pending))
           requested[decide_link] <= 1'b0;
 
         if (outcome[0]) begin
@@ -579,7 +581,7 @@ module timebase (
           restart_pending[decide_link]    <= 1'b1;
           restart_at[decide_link]         <= join_self;
           restart_generation[decide_link] <= generation[decide_link];
-        end else if (outcome[7] || outcome[8]) begin
+        end else if (outcome[7] || (outcome[8] && !start_pending)) begin
           // a relock of a joined link takes over at its own join index
           if (!joined[decide_link]) begin
             joined[decide_link]    <= 1'b1;
@@ -595,7 +597,7 @@ module timebase (
           if (other_joined)
             skew_measure <= 1'b1;
           if (outcome[7]) begin
-            if (provisional && other_joined) begin
+            if ((start_pending ? provisional_next : provisional) && other_joined) begin
               provisional_clear       <= 1'b1;
               provisional_clear_index <= join_self;
             end

@@ -214,12 +214,14 @@ module tb_timebase;
 
   // join requests seen at the receivers' outputs
   logic [31:0] last_request [2];
+  logic [31:0] request_history [2][$];
   int          requests [2] = '{0, 0};
 
   always @(posedge dp_clk)
     for (int link = 0; link < 2; link++)
       if (join_valid[link] && !crossing_rst[link]) begin
         last_request[link] = join_last_index[link];
+        request_history[link].push_back(join_last_index[link]);
         requests[link]++;
         $display("request %0t link %0d last index %h generation %0d", $time, link,
                  join_last_index[link], join_generation[link]);
@@ -312,6 +314,17 @@ module tb_timebase;
   task automatic wait_samples(input int count);
     repeat (count * 24) @(posedge dp_clk);
   endtask
+
+  function automatic int first_joined(input int link, input int from);
+    for (int p = from; p < played.size(); p++)
+      if (played[p].status[4 - link])
+        return p;
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] later_index(input logic [31:0] first, input logic [31:0] second);
+    return $signed(first - second) >= 0 ? first : second;
+  endfunction
 
   function automatic int find_played(input logic [31:0] index, input int from);
     for (int p = from; p < played.size(); p++)
@@ -626,6 +639,191 @@ module tb_timebase;
           $sformatf("skew after the SKEW writes %0d, expected %0d", $signed(value[15:0]), 24 * (delay[1] - delay[0])));
     $display("SKEW writes in the cycle of a skew measurement: %0d", skew_collisions);
 
+    // clk_dp reset with both links present and the skew known: the first
+    // request anchors at once and the other joins that pending schedule
+    // from its own join index, with no refusal and no second lock
+    begin
+      int count [2];
+      logic [31:0] first;
+      logic [31:0] join_index [2];
+      int position;
+      mark = played.size();
+      gap_join = 0;
+      count[0] = requests[0];
+      count[1] = requests[1];
+      @(posedge dp_clk) dp_rst <= 1'b1;
+      repeat (5) @(posedge dp_clk);
+      dp_rst <= 1'b0;
+      wait (requests[0] > count[0] && requests[1] > count[1]);
+      for (int link = 0; link < 2; link++)
+        join_index[link] = request_history[link][count[link]] + 40;
+      wait_samples(80);
+      read(16'h1204, first);
+      position = find_played(first, mark);
+      check(position >= 0, $sformatf("both links after a clk_dp reset: first index %h never played", first));
+      if (position >= 0) begin
+        $display("both links after a clk_dp reset: index %h status %b latency %.2f cycles, joins at %h and %h",
+                 first, played[position].status, latency(position, delay[1] > delay[0] ? 1 : 0),
+                 join_index[0], join_index[1]);
+        check(latency(position, delay[1] > delay[0] ? 1 : 0) - latency_first <= 1.5 &&
+              latency(position, delay[1] > delay[0] ? 1 : 0) - latency_first >= -1.5,
+              $sformatf("both links after a clk_dp reset: latency %.2f, %.2f before",
+                        latency(position, delay[1] > delay[0] ? 1 : 0), latency_first));
+        check(played[position].status[2:0] == 3'b000,
+              $sformatf("both links after a clk_dp reset: status %b at %h", played[position].status, first));
+      end
+      check(first == join_index[0] || first == join_index[1],
+            $sformatf("both links after a clk_dp reset: schedule from %h, joins at %h and %h", first,
+                      join_index[0], join_index[1]));
+      for (int link = 0; link < 2; link++) begin
+        int joined_at;
+        joined_at = first_joined(link, position < 0 ? mark : position);
+        check(joined_at >= 0 && played[joined_at].index == later_index(join_index[link], first),
+              $sformatf("both links after a clk_dp reset: link %0d joined from %h, expected %h", link,
+                        joined_at >= 0 ? played[joined_at].index : 0, later_index(join_index[link], first)));
+        check(requests[link] == count[link] + 1,
+              $sformatf("both links after a clk_dp reset: link %0d made %0d requests, expected 1", link,
+                        requests[link] - count[link]));
+        read(16'h1005 + 16'(link * 256), value);
+        check(value == 0, $sformatf("both links after a clk_dp reset: %0d refusals of link %0d", value, link));
+        read(16'h1004 + 16'(link * 256), value);
+        check(value == 1, $sformatf("both links after a clk_dp reset: %0d joins of link %0d", value, link));
+      end
+      read(16'h1202, value);
+      check(value == 0, $sformatf("both links after a clk_dp reset: %0d re-anchors", value));
+      check_periods(mark + 1, played.size(), "both links after a clk_dp reset");
+    end
+
+    // both links lost in one outage and back three samples later: the
+    // first request re-anchors and the other joins the pending schedule
+    begin
+      int count [2];
+      logic [31:0] first;
+      logic [31:0] join_index [2];
+      int position;
+      mark = played.size();
+      link_on = '0;
+      wait_samples(20);
+      delay[0] = delay[0] + 3;
+      delay[1] = delay[1] + 3;
+      count[0] = requests[0];
+      count[1] = requests[1];
+      link_on = '1;
+      wait (requests[0] > count[0] && requests[1] > count[1]);
+      for (int link = 0; link < 2; link++)
+        join_index[link] = request_history[link][count[link]] + 40;
+      wait_samples(80);
+      read(16'h1204, first);
+      gap_join = first;
+      position = find_played(first, mark);
+      check(position > 0, $sformatf("both links back later: first index %h never played", first));
+      if (position > 0) begin
+        $display("both links back later: index %h status %b latency %.2f cycles, joins at %h and %h",
+                 first, played[position].status, latency(position, delay[1] > delay[0] ? 1 : 0),
+                 join_index[0], join_index[1]);
+        check(played[position - 1].index == first - 18,
+              $sformatf("both links back later: %h played before %h, expected %h", played[position - 1].index,
+                        first, first - 18));
+        check(latency(position, delay[1] > delay[0] ? 1 : 0) - latency_first <= 1.5 &&
+              latency(position, delay[1] > delay[0] ? 1 : 0) - latency_first >= -1.5,
+              $sformatf("both links back later: latency %.2f, %.2f before",
+                        latency(position, delay[1] > delay[0] ? 1 : 0), latency_first));
+        check(played[position].status[2:0] == 3'b001,
+              $sformatf("both links back later: status %b at %h", played[position].status, first));
+      end
+      check(first == join_index[0] || first == join_index[1],
+            $sformatf("both links back later: schedule from %h, joins at %h and %h", first,
+                      join_index[0], join_index[1]));
+      for (int link = 0; link < 2; link++) begin
+        int joined_at;
+        joined_at = first_joined(link, position < 0 ? mark : position);
+        check(joined_at >= 0 && played[joined_at].index == later_index(join_index[link], first),
+              $sformatf("both links back later: link %0d joined from %h, expected %h", link,
+                        joined_at >= 0 ? played[joined_at].index : 0, later_index(join_index[link], first)));
+        check(requests[link] == count[link] + 1,
+              $sformatf("both links back later: link %0d made %0d requests, expected 1", link,
+                        requests[link] - count[link]));
+        read(16'h1005 + 16'(link * 256), value);
+        check(value == 0, $sformatf("both links back later: %0d refusals of link %0d", value, link));
+        read(16'h1004 + 16'(link * 256), value);
+        check(value == 2, $sformatf("both links back later: %0d joins of link %0d", value, link));
+      end
+      read(16'h1202, value);
+      check(value == 1, $sformatf("both links back later: %0d re-anchors", value));
+      check_periods(position < 4 ? mark : position - 4, played.size(), "both links back later");
+    end
+
+    // power-up reset, A alone anchors provisionally, and B is measured while
+    // that schedule is still pending: within the tolerance B joins it and
+    // PROVISIONAL clears from its join index, beyond it B re-anchors once
+    // after the schedule has started
+    begin
+      int count;
+      logic [31:0] first;
+      int position;
+      bit later_b;
+      later_b = delay[1] - delay[0] > 0;
+      link_on = '0;
+      wait_samples(20);
+      @(posedge dp_clk);
+      power_up_rst <= 1'b1;
+      dp_rst <= 1'b1;
+      repeat (5) @(posedge dp_clk);
+      power_up_rst <= 1'b0;
+      dp_rst <= 1'b0;
+      wait_samples(4);
+      mark = played.size();
+      gap_join = 0;
+      count = requests[0];
+      link_on[0] = 1'b1;
+      wait (requests[0] > count);
+      join_a = request_history[0][count] + 40;
+      wait_samples(14);
+      count = requests[1];
+      link_on[1] = 1'b1;
+      wait (requests[1] > count);
+      join_b = request_history[1][count] + 40;
+      wait_samples(3);
+      read(16'h1200, value);
+      check(value[1:0] == 2'd3 && dut.provisional_next,
+            $sformatf("B measured during the provisional start: ANCHOR_STATE %h, provisional %b, expected a provisional schedule pending",
+                      value, dut.provisional_next));
+      wait_samples(80);
+      position = find_played(join_a, mark);
+      check(position >= 0 && played[position].status == 5'b10100,
+            $sformatf("provisional start: status %b at %h, expected 10100", position >= 0 ? played[position].status : 5'b0,
+                      join_a));
+      position = find_played(join_b, mark);
+      check(position > 0 && played[position].status == {2'b11, 1'b0, 1'b0, later_b} &&
+            played[position - 1].status[3] == 1'b0,
+            $sformatf("B joins during the provisional start: status %b at %h, expected %b", position >= 0 ?
+                      played[position].status : 5'b0, join_b, {2'b11, 1'b0, 1'b0, later_b}));
+      if (position > 0) begin
+        $display("B joins during the provisional start: index %h status %b latency %.2f cycles", join_b,
+                 played[position].status, latency(position, later_b ? 1 : 0));
+        check(latency(position, later_b ? 1 : 0) - reference_latency <= 1.5 &&
+              latency(position, later_b ? 1 : 0) - reference_latency >= -1.5,
+              $sformatf("B joins during the provisional start: latency %.2f, first schedule %.2f",
+                        latency(position, later_b ? 1 : 0), reference_latency));
+        check(!later_b || played[position - 1].status[2:0] == 3'b100,
+              $sformatf("B joins during the provisional start: status %b before the re-anchor",
+                        played[position - 1].status));
+        check_periods(later_b ? position : find_played(join_a, mark), played.size(),
+                      "B joins during the provisional start");
+      end
+      read(16'h1202, value);
+      check(value == 32'(later_b), $sformatf("B joins during the provisional start: %0d re-anchors", value));
+      read(16'h1105, value);
+      check(value == 0, $sformatf("B joins during the provisional start: %0d refusals of B", value));
+      check(requests[1] == count + 1, $sformatf("B joins during the provisional start: %0d requests of B",
+                                                requests[1] - count));
+      read(16'h1201, value);
+      check(value[31] && $signed(value[15:0]) >= 24 * (delay[1] - delay[0]) - 2 &&
+            $signed(value[15:0]) <= 24 * (delay[1] - delay[0]) + 2,
+            $sformatf("B joins during the provisional start: skew %0d known %b, expected %0d",
+                      $signed(value[15:0]), value[31], 24 * (delay[1] - delay[0])));
+    end
+
     check(stray_pairs == 0, $sformatf("%0d pairs outside cycles 3 to 18 of a period", stray_pairs));
     check(sweeps[0] == 1 && sweeps[1] == 1,
           $sformatf("link A swept %0d and B %0d times, expected once each", sweeps[0], sweeps[1]));
@@ -636,7 +834,7 @@ module tb_timebase;
   end
 
   initial begin
-    #(64'd400_000_000);
+    #(64'd700_000_000);
     $display("FAIL time limit");
     $display("tb: %0d passed, %0d failed", passed, failed + 1);
     $finish;
