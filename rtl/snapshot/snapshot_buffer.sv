@@ -268,12 +268,17 @@ module snapshot_buffer (
               answer_status <= in_horizon ? 2'd0 : 2'd2;
               answer_data   <= check_now;
             end
-          12'h001: answer_data <= {26'd0, aborted, complete, 2'd0, state};
-          12'h002: answer_data <= {21'd0, written};
-          12'h003: answer_data <= {5'd0, unjoined_b, 5'd0, unjoined_a};
-          12'h004: answer_data <= '0;
-          12'h005: answer_data <= captures;
-          12'h006: answer_data <= late_count;
+          // a write to a read-only register answers 0
+          12'h001, 12'h002, 12'h003, 12'h004, 12'h005, 12'h006:
+            if (!check_write)
+              case (check_address[2:0])
+                3'd1:    answer_data <= {26'd0, aborted, complete, 2'd0, state};
+                3'd2:    answer_data <= {21'd0, written};
+                3'd3:    answer_data <= {5'd0, unjoined_b, 5'd0, unjoined_a};
+                3'd5:    answer_data <= captures;
+                3'd6:    answer_data <= late_count;
+                default: answer_data <= '0;
+              endcase
           default: answer_status <= 2'd3;
         endcase
     end

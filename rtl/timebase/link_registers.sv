@@ -53,7 +53,8 @@ module link_registers (
 
   assign {access_write, access_address, access_data} = request_word;
 
-  // answer one cycle after the access, from the timebase's own registers
+  // answer one cycle after the access, from the timebase's own registers;
+  // a write carries no read data
   logic        answer_valid;
   logic        answer_ready;
   logic [33:0] answer;
@@ -65,7 +66,7 @@ module link_registers (
     end else begin
       if (access_valid) begin
         answer_valid <= 1'b1;
-        answer       <= {access_status, access_read_data};
+        answer       <= {access_status, access_write ? 32'd0 : access_read_data};
       end else if (answer_valid && answer_ready) begin
         answer_valid <= 1'b0;
       end

@@ -451,6 +451,7 @@ module tb_snapshot;
     logic [1:0]  status;
     access(1, address, value, unused, status);
     check(status === expected, $sformatf("write %h with %h status %0d, expected %0d", address, value, status, expected));
+    check(unused === '0, $sformatf("write %h with %h answered with data %h, expected 0", address, value, unused));
   endtask
 
   task automatic expect_register(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] expected,
@@ -877,6 +878,9 @@ module tb_snapshot;
       @(negedge clk_eth);
     check(read_ready === 1'b1, "read_ready low after a late arm and a zero SNAP_ABORT while done");
     expect_capture("capture A after a late arm and a zero SNAP_ABORT");
+    foreach (read_only[i])
+      write_register(read_only[i], 32'hFFFF_FFFF, 2'd0);
+    expect_capture("capture A after writes to read-only registers");
 
     // capture B: re-arm while done, with a re-anchor gap of 17 indices at offsets 400 to 416
     arm_ahead(40, "capture B");

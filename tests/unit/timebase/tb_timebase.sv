@@ -629,7 +629,7 @@ module tb_timebase;
     // writes in a measurement cycle is reported, not required
     for (int i = 0; i < 96; i++) begin
       register(1'b1, 16'h1201, 32'h8000_0123, value, status);
-      check(status == 2'd0, $sformatf("SKEW write status %0d", status));
+      check(status == 2'd0 && value == '0, $sformatf("SKEW write status %0d data %h", status, value));
       repeat (i % 24 + 1) @(posedge dp_clk);
     end
     wait_samples(3);
@@ -638,6 +638,26 @@ module tb_timebase;
           $signed(value[15:0]) <= 24 * (delay[1] - delay[0]) + 2,
           $sformatf("skew after the SKEW writes %0d, expected %0d", $signed(value[15:0]), 24 * (delay[1] - delay[0])));
     $display("SKEW writes in the cycle of a skew measurement: %0d", skew_collisions);
+
+    // every write is answered with data 0, and a read-only register keeps its value
+    begin
+      logic [31:0] held, now_value;
+      logic [15:0] address;
+      for (int unit = 0; unit < 3; unit++)
+        for (int offset = 0; offset < (unit == 2 ? 5 : 9); offset++) begin
+          address = 16'h1000 + 16'(unit * 256 + offset);
+          read(address, held);
+          register(1'b1, address, held, value, status);
+          check(status == 2'd0 && value == '0,
+                $sformatf("write of %h to %h: status %0d data %h, expected 0 and 0", held, address, status, value));
+        end
+      read(16'h1004, held);
+      register(1'b1, 16'h1004, 32'd5, value, status);
+      check(status == 2'd0 && value == '0,
+            $sformatf("write of 5 to JOINS of A: status %0d data %h, expected 0 and 0", status, value));
+      read(16'h1004, now_value);
+      check(now_value == held, $sformatf("JOINS of A %0d after a write of 5, %0d before", now_value, held));
+    end
 
     // clk_dp reset with both links present and the skew known: the first
     // request anchors at once and the other joins that pending schedule
