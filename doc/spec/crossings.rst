@@ -607,7 +607,10 @@ These crossings carry status or resets and have no bridge.
    * - main and Ethernet PLL lock, link states
      - ``clk_ctl``
      - status bits
-     - level (``control.status_sync``), shown in ``STATUS`` and the LEDs
+     - level (``control.status_sync``), shown in ``STATUS`` and the LEDs,
+       and the link states to supervision. The synchronizer has no reset,
+       so a ``clk_ctl`` reset leaves the link states seen by supervision
+       unchanged.
    * - main and Ethernet PLL lock
      - ``clk_ctl``
      - lock loss capture

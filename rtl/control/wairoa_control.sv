@@ -40,12 +40,13 @@ module wairoa_control #(
   localparam int PULSE   = 16;
   localparam int HOLDOFF = 64;
 
-  // status inputs into clk_ctl
+  // status inputs into clk_ctl; the link states feed supervision, which
+  // runs through a clk_ctl reset, so the synchronizer has no reset
   logic       main_lock_seen, eth_lock_seen;
   logic [1:0] link_a_seen, link_b_seen;
 
   cdc_sync #(.WIDTH(6)) status_sync (
-    .clk(clk_ctl), .rst(rst_ctl),
+    .clk(clk_ctl), .rst(1'b0),
     .d({main_lock, eth_lock, link_a_state, link_b_state}),
     .q({main_lock_seen, eth_lock_seen, link_a_seen, link_b_seen})
   );

@@ -60,4 +60,32 @@ for beams in ${BEAMS:-13}; do
   passed=$((passed + $2))
   failed=$((failed + $4))
 done
+
+# the unit inside the control block, through its register port and resets
+log=$out/control.log
+if ! timeout 300 verilator --binary --timing -j 1 --timescale 1ns/1ps --top-module tb_control \
+    -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --Mdir "$obj/control" -o sim \
+    rtl/common/cdc_sync.sv rtl/control/clock_monitor.sv "$dut" rtl/control/wairoa_control.sv \
+    $here/tb_control.sv > "$out/build_control.log" 2>&1; then
+  grep -E '%(Error|Warning)' "$out/build_control.log" | head -20
+  tail -5 "$out/build_control.log"
+  echo "supervision: control build failed"
+  failed=$((failed + 1))
+  finish
+fi
+timeout 120 "$obj/control/sim" > "$log" 2>&1
+status=$?
+grep -E "FAIL" "$log" | head -30
+summary=$(grep -E '^tb: [0-9]+ passed, [0-9]+ failed$' "$log")
+if [ $status -ne 0 ] || [ -z "$summary" ]; then
+  tail -5 "$log"
+  echo "supervision control: simulation did not finish (status $status)"
+  failed=$((failed + 1))
+  finish
+fi
+echo "control: ${summary#tb: }"
+set -- $summary
+passed=$((passed + $2))
+failed=$((failed + $4))
 finish
