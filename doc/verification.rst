@@ -275,7 +275,10 @@ file with a known fault, made in the run's own build folder.
      - both receivers with late links, a provisional anchor and one
        flagged re-anchor, a ``clk_dp`` reset during an outage, drops,
        relocks with a changed skew, latency at every schedule, TRAIN and
-       ``DELAY_STATE`` of both links
+       ``DELAY_STATE`` of both links, both links relocking together after
+       a ``clk_dp`` reset and after one outage, a request measured while a
+       provisional start is pending, and the answer to every register
+       write
      - none
    * - ``outlink``
      - frame format, status and CRC at the pins at 12 and 13 beams, the
@@ -323,7 +326,8 @@ file with a known fault, made in the run's own build folder.
        counters read exactly in every cycle and stopping at 0xFFFF, clock
        stops, the link filter, re-anchors around ``clk_dp`` resets, PLL
        captures with ``clk_ctl`` stopped, the main PLL freeze, board resets
-       in traffic
+       in traffic, and ``clk_ctl`` resets alone through the control block
+       with both links locked
      - none
    * - ``telemetry``
      - marks dated to the cycle, skipped and unscheduled marks, every
@@ -437,21 +441,21 @@ the machine carried other work.
      - 36 s
      -
    * - ``snapshot``
-     - 8,823
+     - 9,432
      - 0
-     - 99 s
      -
+     - at commit 65332cb, eight seeds
    * - ``timebase``
-     - 288
+     - 1,100
      - 0
      -
-     - at commit 8f33238 (CI on a clean clone). At 107947a eight checks
-       failed because ``DELAY_STATE`` was not implemented (62f16d8)
+     - at commit 65332cb. At 107947a eight checks failed because
+       ``DELAY_STATE`` was not implemented (62f16d8)
    * - ``supervision``
-     - 19,842
+     - 19,920
      - 0
-     - 55 s
-     - at commit 4404572, 13 beams
+     -
+     - at commit 216a833, 13 beams and the control block
    * - ``telemetry``
      - 4,602
      - 0

@@ -14,7 +14,7 @@ failure, missing tool, build error or time-out. Outputs and logs go to
 |---|---|---|
 | `common` | `async_fifo`, `cdc_toggle_rx`, `cdc_bus`, `cdc_reset_bridge`, `crc16_word` | passes, 544,999 checks at commit 6ab97c8 (547,476 at 202b794) |
 | `linkrx` | `element_link_rx` with the IDDRX2F, DELAYF and CLKDIVF models | passes, 81,301 checks at commit 8ce5a13 |
-| `timebase` | `timebase` and `link_registers` with two `element_link_rx` | passes, 288 checks at commit 8f33238 |
+| `timebase` | `timebase` and `link_registers` with two `element_link_rx` | passes, 1,100 checks at commit 65332cb |
 | `outlink` | `beam_output` at 12 and 13 beams with the ODDRX2F and CLKDIVF models | passes, 300 checks at commit 202b794 and at 6ab97c8 |
 | `eth` | `eth_host_port` with the IDDRX1F and ODDRX1F models, and the reset gate of its bus master and registers | passes, 782 checks at commit 6ab97c8 (336 at 202b794) |
 
@@ -206,13 +206,20 @@ does.
 | `clk_dp` reset during the outage | skew kept, A alone anchors at once on the position B would have, not provisional, latency against B's frames within 1.5 cycles of the first schedule |
 | B returns with its old delay | joins at its J on the same schedule, no re-anchor |
 | B returns 3 samples later, then 5 samples earlier | one re-anchor each to the later link, J - 18 then J, `ANCHOR_EPOCH` 1 then 2, skew measured again |
+| register writes | every link and timebase register written with its own value, 5 written to `JOINS` of A and 96 `SKEW` writes: status 0 and data 0, `JOINS` unchanged |
+| `clk_dp` reset with both links present and the skew known | the first request anchors at once and the other joins that pending schedule from its own J, or from the first index if later; no refusal, one request and one join each, no re-anchor, latency within 1.5 cycles of the first schedule |
+| both links lost and back three samples later | the first request re-anchors (gap J - 17 to J - 1, `ANCHOR_EPOCH` 1) and the other joins the pending schedule as above, with no refusal and one request each |
+| power-up reset, then B measured while the provisional start of A is pending | B 2 and 1 samples earlier than A joins at its J and `PROVISIONAL` clears from there; B 8 and 14 samples later re-anchors once, after the schedule has started; no refusal, skew measured |
 | every schedule | playout of index k starts 33.5 to 38.5 `clk_dp` cycles after the first bit of frame k of the later link (R + M), and within 1.5 cycles of the first schedule's figure |
 | every played period | 16 pairs in cycles 3 to 18, consecutive indices except the stated gap, each link's data all correct when it is joined and its frame was sent good, all zero otherwise |
 
 Not covered: refusals (`MAX_LEAD`, a join index too close), a skew written
 by the host, moves of more than 16 samples, a link domain reset alone, a
-decision while a gap is pending, timed-command outputs, the read window at
-its edges, phase wander between the links and `clk_dp`.
+request that would move a pending re-anchor again, two links relocking
+with a changed skew, timed-command outputs, the read window at its edges,
+phase wander between the links and `clk_dp`. Both receivers are driven
+with one bit phase, so after a `clk_dp` reset or a shared outage their
+requests arrive in the same cycle and link A is always decided first.
 
 ## Beam output link (`outlink`)
 

@@ -42,7 +42,7 @@ checked in.
 | Case | Checks |
 |---|---|
 | start-up | an access in the first `clk_ctl` cycle after the resets is answered with status 1; state idle, counters zero |
-| addresses | offsets 0x007, 0x008, 0x00F, 0x010, 0x0FF, 0x100, 0x800 and 0xFFF answer status 3 for reads and writes; writes to read-only registers answer status 0 and change nothing |
+| addresses | offsets 0x007, 0x008, 0x00F, 0x010, 0x0FF, 0x100, 0x800 and 0xFFF answer status 3 for reads and writes; writes to read-only registers answer status 0 with data 0 and change nothing, also while a capture is done and every register holds a value |
 | late arms | the index in play, 1 and 256 behind, 2^31 away, the horizon plus 8 and 2^31 - 1 ahead answer status 2 with `now`, and `SNAP_LATE` counts them; the horizon plus 1 is judged by the reported `now` |
 | refused arms | status 1 and read data 0 with no schedule playing, while armed, while capturing and in a re-anchor gap; the capture goes on unchanged |
 | capture A | armed one index ahead, across the index wrap, with 60 samples of `JOINED_A` and 30 of `JOINED_B` clear (inputs of an unjoined link played as zeros); a `clk_eth` and a `clk_ctl` reset in the middle; `SNAP_WRITTEN` during the capture lies between the offsets finished at the request and started at the answer; done, `COMPLETE`, 1,024 written, `SNAP_UNJOINED`, `SNAP_CAPTURES`; every word read back |

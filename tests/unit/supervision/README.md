@@ -42,6 +42,26 @@ Every counter, `ALARM`, `ALARM_MASK`, `CONDITION`, `BEAM_HOLD` and
 `alarm_pending` are compared after every case. At commit 4404572 the test
 gives 19,842 passed, 0 failed in 55 s with the build.
 
+## The unit in the control block
+
+`tb_control.sv` drives `wairoa_control` with 12 beams, so the unit is
+reached through the control block's register port and the link states
+through its synchronizer. Six monitored clocks run, both PLLs are locked
+and both links are `LOCKED` from the board reset on. `run.sh` builds it
+after the supervision runs and adds its counts to the total.
+
+| Case | Checks |
+|---|---|
+| board reset | no alarm, no count and no condition after the first locks, clock starts and link locks |
+| bus time-out | the time-out count stepping from 0 to 1 counts once |
+| `clk_ctl` reset alone, 4 and 40 cycles, both links locked | the decoder's time-out count returns to 0 with it; a read of `ALARM` waiting in the last cycle of the reset is answered in the first cycle after it; `ALARM`, `CONDITION` and every counter unchanged 200 cycles later; `STATUS` shows both links locked and every clock present |
+| link B leaves `LOCKED` for 20 cycles | one `LINK_DROP` of B, as before the resets |
+
+At commit 216a833 it gives 78 passed, 0 failed. With the link state
+synchronizer reset by `rst_ctl`, as at commit 5da2fab, it gives 11 failures,
+the first `clk_ctl reset of 4 cycles: first cycle after the reset: ready 1
+status 0 ALARM 00001300`.
+
 ## Broken copies
 
 `MUTANT` builds the test with a copy of `rtl/control/supervision.sv` made
