@@ -30,8 +30,6 @@ module beam_collector #(
   output logic                       status_missing
 );
 
-  localparam int DRAIN_CYCLES = 8 * wairoa_pkg::SAMPLE_CYCLES;
-
   // two register stages between the engines and the collector
   (* keep *) logic [NUM_BEAMS-1:0]       valid_near, valid_far;
   (* keep *) logic [NUM_BEAMS-1:0][31:0] data_near, data_far;
@@ -60,8 +58,6 @@ module beam_collector #(
   logic toggle_seen;
   logic toggle_event;
   logic gate_open;
-  logic draining;
-  logic [$clog2(DRAIN_CYCLES+1)-1:0] drain_count;
   logic busy;
 
   logic rephase_seen;
@@ -79,45 +75,23 @@ module beam_collector #(
   assign period_valid = !rst_dp && !crossing_rst && toggle_event;
   assign period_index = schedule_index;
 
-  logic restart_now;
-
-  always_ff @(posedge clk_dp)
-    if (rst_dp || crossing_rst) begin
-      gate_open   <= 1'b0;
-      draining    <= 1'b0;
-      drain_count <= '0;
-    end else if (schedule_restart && !draining) begin
-      draining    <= 1'b1;
-      drain_count <= gate_open ? DRAIN_CYCLES[$bits(drain_count)-1:0] : '0;
-    end else if (draining) begin
-      if (drain_count != 0)
-        drain_count <= drain_count - 1'b1;
-      else if (!busy)
-        gate_open <= 1'b0;
-    end else if (!gate_open && framer_phased && toggle_event) begin
-      gate_open <= 1'b1;
-    end
-
-  // once the drain is over the framer flushes the crossing, and the
-  // crossing reset clears the drain state
-  assign restart_now = draining && drain_count == 0 && !busy;
-
-  logic restart_sent;
-
   always_ff @(posedge clk_dp)
     if (rst_dp || crossing_rst)
-      restart_sent <= 1'b0;
-    else if (restart_now)
-      restart_sent <= 1'b1;
+      gate_open <= 1'b0;
+    else if (framer_phased && toggle_event)
+      gate_open <= 1'b1;
 
-  // toggle sources keep their level through a reset, so the far end never
-  // sees a phantom event
+  // end of the old schedule at a re-anchor, passed on in the cycle the
+  // rephase toggle changes. It takes one register fewer than the events,
+  // so it reaches the framer ahead of the first event of the new schedule.
+  // Toggle sources keep their level through a reset, so the far end never
+  // sees a phantom event.
   /* verilator lint_off PROCASSINIT */
   logic restart_level = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_dp)
-    if (restart_now && !restart_sent && !crossing_rst)
+    if (schedule_restart && !crossing_rst)
       restart_level <= !restart_level;
 
   assign restart_toggle = restart_level;
@@ -127,7 +101,7 @@ module beam_collector #(
   logic [$clog2(NUM_BEAMS+1)-1:0] remaining;
   logic start;
 
-  assign start = valid_far[0] && gate_open && !(draining && drain_count == 0) && !busy;
+  assign start = valid_far[0] && gate_open && !busy;
 
   always_ff @(posedge clk_dp)
     if (rst_dp || crossing_rst) begin

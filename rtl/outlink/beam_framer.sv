@@ -5,7 +5,6 @@ module beam_framer #(
   input  logic        clk_out,
   input  logic        rst_out,
   input  logic        crossing_rst,
-  output logic        flush,
 
   input  logic        period_valid,
   input  logic [23:0] period_index,
@@ -36,9 +35,9 @@ module beam_framer #(
   localparam int EARLY      = (EXPECTED + WORDS - 1) % WORDS;
   localparam int LATE       = (EXPECTED + 1) % WORDS;
   localparam int LEAD       = (FRAME_PHASE + WORDS - 1) / WORDS - 1;
+  localparam int COUNT_BITS = $clog2(FRAME_PHASE);
 
   logic [4:0] slot;
-  logic       restart_pending;
   logic       head_header;
   logic       head_payload;
   logic       frame_active;
@@ -68,32 +67,45 @@ module beam_framer #(
   assign head_header  = head_valid &&  head[32];
   assign head_payload = head_valid && !head[32];
 
-  // slot counter, phased by the first toggle after the crossing leaves
-  // reset, with its decode registered one cycle ahead
+  // slot counter, phased by the first event after the crossing leaves
+  // reset, with its decode registered one cycle ahead. It runs on through a
+  // crossing reset, so that the frame in progress is completed, and an event
+  // is not taken before that frame has ended.
   logic [4:0] slot_next;
   logic       at_zero, at_one, at_even_payload, at_odd_payload, past_payload;
+  logic       phase_now;
+  logic       jump;
+
+  assign phase_now = !phased && period_valid && !frame_active;
 
   always_comb
-    if (!phased && period_valid)
+    if (phase_now)
       slot_next = 5'(LATE);
+    else if (jump || slot == 5'(WORDS - 1))
+      slot_next = '0;
     else
-      slot_next = (slot == 5'(WORDS - 1)) ? '0 : slot + 1'b1;
+      slot_next = slot + 1'b1;
 
   always_ff @(posedge clk_out)
     if (rst_out || crossing_rst) begin
-      phased          <= 1'b0;
+      phased       <= 1'b0;
+      toggle_phase <= '0;
+    end else begin
+      if (period_valid)
+        toggle_phase <= slot;
+      if (phase_now)
+        phased <= 1'b1;
+    end
+
+  always_ff @(posedge clk_out)
+    if (rst_out) begin
       slot            <= '0;
-      toggle_phase    <= '0;
       at_zero         <= 1'b1;
       at_one          <= 1'b0;
       at_even_payload <= 1'b0;
       at_odd_payload  <= 1'b0;
       past_payload    <= 1'b0;
     end else begin
-      if (period_valid)
-        toggle_phase <= slot;
-      if (period_valid)
-        phased <= 1'b1;
       slot            <= slot_next;
       at_zero         <= slot_next == 0;
       at_one          <= slot_next == 1;
@@ -102,19 +114,79 @@ module beam_framer #(
       past_payload    <= slot_next > 5'(LAST_SLOT);
     end
 
+  // re-anchor. The restart pulse marks the end of the old schedule and
+  // arrives as the event of the first gap index would, so the old frames
+  // still due take the next LEAD slot 0s and the gap follows. The first
+  // event after it belongs to index J, whose frame goes in the slot 0 that
+  // comes FRAME_PHASE cycles later, as after a reset. The old frames can
+  // still be on the pins when that event arrives, so the slot counter jumps
+  // only at that slot 0, and the crossing is not flushed. The index due is
+  // taken from the event of J + LEAD, which comes in the last HOLD cycles
+  // before the jump, while no old frame can start.
+  localparam int HOLD = FRAME_PHASE % WORDS + 3;
+
+  logic                      reanchor;
+  logic                      rephasing;
+  logic                      index_hold;
+  logic [$clog2(LEAD+2)-1:0] gap_wait;
+  logic [COUNT_BITS-1:0]     rephase_count;
+  logic                      index_load;
+  logic                      in_gap;
+  logic                      frozen;
+
+  always_ff @(posedge clk_out)
+    if (rst_out || crossing_rst) begin
+      reanchor   <= 1'b0;
+      rephasing  <= 1'b0;
+      index_hold <= 1'b0;
+      jump       <= 1'b0;
+      gap_wait   <= '0;
+    end else begin
+      jump <= 1'b0;
+      if (restart_pulse && phased) begin
+        reanchor   <= 1'b1;
+        rephasing  <= 1'b0;
+        index_hold <= 1'b0;
+        gap_wait   <= ($bits(gap_wait))'(LEAD);
+      end else if (jump) begin
+        reanchor   <= 1'b0;
+        rephasing  <= 1'b0;
+        index_hold <= 1'b0;
+      end else begin
+        if (at_zero && gap_wait != 0)
+          gap_wait <= gap_wait - 1'b1;
+        if (reanchor && !rephasing && period_valid) begin
+          rephasing     <= 1'b1;
+          rephase_count <= COUNT_BITS'(FRAME_PHASE - 2);
+        end else if (rephasing) begin
+          rephase_count <= rephase_count - 1'b1;
+          jump          <= rephase_count == COUNT_BITS'(1);
+          if (rephase_count == COUNT_BITS'(HOLD + 1))
+            index_hold <= 1'b1;
+        end
+      end
+    end
+
+  assign index_load = index_hold && period_valid;
+  assign in_gap     = reanchor && gap_wait == 0;
+  assign frozen     = in_gap || index_hold;
+
   // index due at the next slot 0; the frame of the phasing period leaves
   // LEAD slots after the first one
   logic [23:0] next_index;
   logic        index_known;
+  logic        index_step;
+
+  assign index_step = (phased && at_zero && !frozen) || index_load;
 
   always_ff @(posedge clk_out)
     if (rst_out || crossing_rst) begin
       next_index  <= '0;
       index_known <= 1'b0;
-    end else if (!phased && period_valid) begin
+    end else if (phase_now || index_load) begin
       next_index  <= period_index - 24'(LEAD);
       index_known <= 1'b1;
-    end else if (phased && at_zero) begin
+    end else if (phased && at_zero && !frozen) begin
       next_index <= next_index + 1'b1;
     end
 
@@ -130,23 +202,11 @@ module beam_framer #(
   always_ff @(posedge clk_out) begin
     due_flag    <= head_header && index_known && head[23:0] == next_index;
     stale_flag  <= head_header && index_known && head_age != 0 && !head_age[7];
-    flags_fresh <= !rst_out && !crossing_rst && !fifo_read && !take && !(phased && at_zero) && phased;
+    flags_fresh <= !rst_out && !crossing_rst && !fifo_read && !take && !index_step && phased;
   end
 
   assign head_due   = due_flag && flags_fresh && head_header;
   assign head_stale = stale_flag && flags_fresh && head_header;
-
-  // restart: finish the frame in flight, then flush the crossing
-  always_ff @(posedge clk_out)
-    if (rst_out || crossing_rst) begin
-      restart_pending <= 1'b0;
-      flush           <= 1'b0;
-    end else begin
-      if (restart_pulse)
-        restart_pending <= 1'b1;
-      if ((restart_pending || restart_pulse) && (!phased || at_zero))
-        flush <= 1'b1;
-    end
 
   // word assembly
   logic [15:0] word_a;
@@ -155,7 +215,7 @@ module beam_framer #(
   logic        bad_a;
   logic        starting;
 
-  assign starting = phased && at_zero && !restart_pending && !flush && head_due;
+  assign starting = phased && at_zero && !frozen && !crossing_rst && head_due;
 
   always_comb begin
     take = 1'b0;
@@ -169,8 +229,11 @@ module beam_framer #(
       take = 1'b1;
   end
 
+  // a crossing reset leaves the frame in progress to finish; its payload
+  // entries are gone with the fifo, so it ends with zero words and its
+  // crc inverted
   always_ff @(posedge clk_out)
-    if (rst_out || crossing_rst) begin
+    if (rst_out) begin
       frame_active <= 1'b0;
       frame_bad    <= 1'b0;
       word_a       <= '0;
@@ -211,7 +274,7 @@ module beam_framer #(
   logic        frame_b;
 
   always_ff @(posedge clk_out)
-    if (rst_out || crossing_rst) begin
+    if (rst_out) begin
       crc     <= 16'hFFFF;
       word_b  <= '0;
       frame_b <= 1'b0;
@@ -230,21 +293,21 @@ module beam_framer #(
     lane_word[4] <= {4{frame_b}};
   end
 
-  // active flag follows the frame through the crc stage
+  // a frame sent since phasing
   always_ff @(posedge clk_out)
     if (rst_out || crossing_rst)
       sending <= 1'b0;
-    else if (at_zero && phased)
-      sending <= starting || (sending && !restart_pending);
+    else if (starting)
+      sending <= 1'b1;
 
   // alarm and counters
   logic toggle_bad;
   logic missing;
   logic late;
 
-  assign toggle_bad = phased && period_valid &&
+  assign toggle_bad = phased && period_valid && !reanchor &&
                       slot != 5'(EARLY) && slot != 5'(EXPECTED) && slot != 5'(LATE);
-  assign missing    = phased && at_zero && sending && !restart_pending && !flush && !head_due;
+  assign missing    = phased && at_zero && sending && !frozen && !crossing_rst && !head_due;
   assign late       = take && head_stale && !at_zero;
 
   always_ff @(posedge clk_out)
@@ -252,7 +315,7 @@ module beam_framer #(
       alarm <= 1'b0;
     else if (toggle_bad || missing || late || (frame_active && past_payload && frame_bad))
       alarm <= 1'b1;
-    else if (clear_pulse)
+    else if (clear_pulse || phase_now || jump)
       alarm <= 1'b0;
 
   always_ff @(posedge clk_out)

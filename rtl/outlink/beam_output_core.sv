@@ -32,14 +32,13 @@ module beam_output_core #(
 );
 
   // crossing resets
-  logic flush;
   logic dp_crossing_rst, out_crossing_rst;
   logic ctl_out_crossing_rst, out_ctl_crossing_rst;
   logic ctl_dp_crossing_rst, dp_ctl_crossing_rst;
 
   cdc_reset_bridge data_bridge (
-    .a_clk(clk_dp),  .a_rst(rst_dp),          .a_crossing_rst(dp_crossing_rst),
-    .b_clk(clk_out), .b_rst(rst_out || flush), .b_crossing_rst(out_crossing_rst)
+    .a_clk(clk_dp),  .a_rst(rst_dp),  .a_crossing_rst(dp_crossing_rst),
+    .b_clk(clk_out), .b_rst(rst_out), .b_crossing_rst(out_crossing_rst)
   );
 
   cdc_reset_bridge status_out_bridge (
@@ -122,7 +121,7 @@ module beam_output_core #(
   logic [15:0] frames_sent, frames_missing, phase_errors, frames_bad, frames_late;
 
   beam_framer #(.NUM_BEAMS(NUM_BEAMS), .FRAME_PHASE(FRAME_PHASE)) framer (
-    .clk_out, .rst_out, .crossing_rst(out_crossing_rst), .flush,
+    .clk_out, .rst_out, .crossing_rst(out_crossing_rst),
     .period_valid, .period_index, .restart_pulse, .clear_pulse,
     .fifo_read, .fifo_data(fifo_read_data), .fifo_empty,
     .lane_word,

@@ -161,6 +161,7 @@ module tb_outlink;
   } frame_t;
 
   frame_t frames [2][$];
+  frame_t bad_list [2][$];
   int     bad_frames [2] = '{0, 0};
   int     boundary_errors [2] = '{0, 0};
   int     dumped = 0;
@@ -223,13 +224,14 @@ module tb_outlink;
       crc = 16'hFFFF;
       for (int i = 0; i < 2 + 2 * BEAMS; i++)
         crc = crc_word(crc, w[i]);
-      if (crc != w[2 + 2 * BEAMS]) begin
-        bad_frames[unit]++;
-        return;
-      end
       frame.index = {8'h00, w[0][7:0], w[1]};
       frame.first_bit = first_bit;
       frame.words = w;
+      if (crc != w[2 + 2 * BEAMS]) begin
+        bad_frames[unit]++;
+        bad_list[unit].push_back(frame);
+        return;
+      end
       frames[unit].push_back(frame);
       if (unit == 1 && dumped == 0) begin
         string text;
@@ -411,6 +413,90 @@ module tb_outlink;
       first = frames[unit].size() - 30;
       check_frames(unit, first, "after a clk_out reset");
       check(bad_frames[unit] <= 1, $sformatf("%0d beams: %0d frames with a bad CRC after a clk_out reset", 12 + unit, bad_frames[unit]));
+    end
+
+    // clk_dp reset alone while a frame is on the pins, three times at
+    // different points of the frame. The schedule stops as the timebase's
+    // does and starts again at the next index.
+    begin
+      int errors_before [2];
+      int bad_before [2];
+      int boundary_before [2];
+      int offsets [3] = '{2, 8, 14};
+      for (int unit = 0; unit < 2; unit++) begin
+        read(unit, 16'h4002, data, status);
+        errors_before[unit] = int'(data[15:0]);
+        bad_before[unit] = bad_list[unit].size();
+        boundary_before[unit] = boundary_errors[unit];
+      end
+      for (int n = 0; n < 3; n++) begin
+        @(posedge beam_frame[0]);
+        repeat (offsets[n]) @(posedge clk_out);
+        @(posedge clk_dp);
+        rst_dp <= 1'b1;
+        playing <= 1'b0;
+        @(posedge clk_dp);
+        rst_dp <= 1'b0;
+        samples(6);
+        @(posedge clk_dp);
+        index <= index + 1;
+        cycle <= 0;
+        playing <= 1'b1;
+        samples(20);
+      end
+      mark = '{frames[0].size(), frames[1].size()};
+      samples(30);
+      for (int unit = 0; unit < 2; unit++) begin
+        int beams;
+        int cut_frames;
+        beams = 12 + unit;
+        cut_frames = bad_list[unit].size() - bad_before[unit];
+        check(cut_frames == 3, $sformatf("clk_dp reset: %0d beams, %0d frames with a bad CRC, expected 3",
+                                         beams, cut_frames));
+        for (int f = bad_before[unit]; f < bad_list[unit].size(); f++) begin
+          frame_t frame;
+          logic [15:0] crc;
+          logic [31:0] k;
+          int first_zero;
+          bit genuine;
+          frame = bad_list[unit][f];
+          k = frame.index;
+          crc = 16'hFFFF;
+          for (int i = 0; i < 2 + 2 * beams; i++)
+            crc = crc_word(crc, frame.words[i]);
+          check(frame.words[2 + 2 * beams] == ~crc,
+                $sformatf("clk_dp reset: %0d beams, frame %h CRC word %h, inverted CRC of the words sent %h",
+                          beams, k, frame.words[2 + 2 * beams], ~crc));
+          check(period_start.exists(k[23:0]) && frame.words[0][15:8] == sent_status[k[23:0]],
+                $sformatf("clk_dp reset: %0d beams, cut frame %h status %h", beams, k, frame.words[0][15:8]));
+          // genuine beam words up to the cut, zero words after it
+          first_zero = -1;
+          genuine = 1'b1;
+          for (int b = 0; b < beams; b++) begin
+            logic [31:0] value;
+            value = {frame.words[2 + 2 * b], frame.words[3 + 2 * b]};
+            if (first_zero < 0 && value != beam_value(k, b)) begin
+              first_zero = b;
+              genuine = value == 0 || frame.words[2 + 2 * b] == beam_value(k, b) >> 16;
+            end else if (first_zero >= 0 && value != 0)
+              genuine = 1'b0;
+          end
+          for (int w = 3 + 2 * beams; w < 30; w++)
+            if (frame.words[w] != 0)
+              genuine = 1'b0;
+          $display("clk_dp reset: %0d beams, frame %h cut at beam %0d", beams, k, first_zero);
+          check(first_zero >= 0 && genuine,
+                $sformatf("clk_dp reset: %0d beams, frame %h not zero from its cut on", beams, k));
+        end
+        read(unit, 16'h4002, data, status);
+        check(status == 0 && int'(data[15:0]) - errors_before[unit] == 3 && data[31:16] == 0,
+              $sformatf("clk_dp reset: %0d beams, OUT_ERRORS %h, expected %04x in 15:0", beams, data,
+                        errors_before[unit] + 3));
+        check(boundary_errors[unit] == boundary_before[unit],
+              $sformatf("clk_dp reset: %0d beams, %0d frames cut short", beams,
+                        boundary_errors[unit] - boundary_before[unit]));
+        check_frames(unit, mark[unit], "after clk_dp resets");
+      end
     end
 
     $display("tb: %0d passed, %0d failed", passed, failed);

@@ -5,15 +5,17 @@ build folder and the RTL is left untouched."""
 import sys
 
 MUTANTS = {
-    # the slot counter is phased only by the first event after a clk_out
-    # reset, so after a flush it runs on from wherever the flush left it
+    # the slot counter keeps the phase of its first event after a reset and
+    # never jumps to the phase of the new schedule at a re-anchor
     "no_rephase": [
-        ("  always_comb\n    if (!phased && period_valid)\n      slot_next = 5'(LATE);",
-         "  logic phased_once;\n\n"
-         "  always_ff @(posedge clk_out)\n"
-         "    if (rst_out)\n      phased_once <= 1'b0;\n"
-         "    else if (period_valid)\n      phased_once <= 1'b1;\n\n"
-         "  always_comb\n    if (!phased && !phased_once && period_valid)\n      slot_next = 5'(LATE);"),
+        ("    else if (jump || slot == 5'(WORDS - 1))",
+         "    else if (slot == 5'(WORDS - 1))"),
+    ],
+    # the hold window before the jump is too short to take the index from
+    # the event of J + 4
+    "short_hold": [
+        ("  localparam int HOLD = FRAME_PHASE % WORDS + 3;",
+         "  localparam int HOLD = 2;"),
     ],
 }
 

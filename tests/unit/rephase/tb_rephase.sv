@@ -73,7 +73,9 @@ module tb_rephase;
 
   // timebase stand-in: a schedule is a start cycle for one index; periods
   // follow every 24 cycles until the re-anchor cut, then the rephase toggle
-  // changes once and the new schedule starts at its own index and cycle
+  // changes once and the new schedule starts at its own index and cycle.
+  // As in the timebase, the old schedule also stops at the last boundary
+  // before a period that would not end before the new start.
   logic        rst_dp = 1'b1, rst_out = 1'b1, rst_gear = 1'b1, rst_ctl = 1'b1;
   logic        frame_toggle = 1'b0, rephase_toggle = 1'b0;
   logic [23:0] schedule_index = '0;
@@ -107,12 +109,15 @@ module tb_rephase;
     now++;
 
     if (active && now == next_start) begin
-      if (cut_set && next_index == cut_index + 24'd1) begin
+      if (cut_set && (next_index == cut_index + 24'd1 || next_start + 24 > new_start)) begin
         if (plant != 2)
           rephase_toggle <= !rephase_toggle;
         rephase_sent++;
         cut_set = 1'b0;
-        next_start = new_start;
+        gap_last[gap_last.size() - 1] = next_index - 24'd1;
+        next_start = new_start > now ? new_start : now + 1;
+        $display("old schedule ends after %h, %h starts %0d cycles later", next_index - 24'd1, new_index,
+                 next_start - now);
         next_index = new_index;
         schedule_status = new_status;
       end else begin
@@ -175,6 +180,27 @@ module tb_rephase;
     .clk_ctl, .rst_ctl, .reg_valid(reg_valid[1]), .reg_write, .reg_address, .reg_write_data,
     .reg_ready(reg_ready[1]), .reg_read_data(reg_read_data[1]), .reg_status(reg_status[1])
   );
+
+  // the framer takes the index due from the event of J + 4, which must come
+  // inside its hold window before the slot counter jumps to the new phase
+  int jumps [2] = '{0, 0};
+  bit loaded [2] = '{0, 0};
+
+  task automatic window_check(input int unit, input bit hold, input bit load, input bit jump);
+    if (load)
+      loaded[unit] = 1'b1;
+    if (jump) begin
+      jumps[unit]++;
+      check(hold && loaded[unit], $sformatf("%0d beams: slot counter jumps without an index from the hold window",
+                                            12 + unit));
+      loaded[unit] = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk_out) begin
+    window_check(0, unit12.core.framer.index_hold, unit12.core.framer.index_load, unit12.core.framer.jump);
+    window_check(1, unit13.core.framer.index_hold, unit13.core.framer.index_load, unit13.core.framer.jump);
+  end
 
   // receivers at the pins, sampling a quarter of a bit after each edge of
   // the forwarded clock; a rising frame lane starts word 0
@@ -365,6 +391,9 @@ module tb_rephase;
                       12 + unit, data, data[12:8]));
       read(unit, 16'h4002, data);
       check(data == 0, $sformatf("%s: %0d beams, OUT_ERRORS %h", what, 12 + unit, data));
+      read(unit, 16'h4001, data);
+      check(data[31:16] == 0, $sformatf("%s: %0d beams, %0d frames counted missing", what, 12 + unit,
+                                        data[31:16]));
       check(bad_crc[unit] == 0 && cut_frames[unit] == 0,
             $sformatf("%s: %0d beams, %0d frames with a bad CRC, %0d cut short", what, 12 + unit,
                       bad_crc[unit], cut_frames[unit]));
@@ -424,12 +453,20 @@ module tb_rephase;
     // B locks 4.5 samples after A: re-anchor, B is the later link; then B
     // relocks half a sample earlier, half a sample later again, and finally
     // 4.5 samples earlier, level with A
+    // then moves of 16, 15.5 and 8 samples later and earlier, the earlier
+    // ones leaving one, 1.5 and nine periods between the last old period
+    // and J. Beyond 16 samples earlier the old schedule ends early: 16.9
+    // samples leave 2 cycles after J - 18, and 17.5 samples end it at J - 19.
     begin
-      int          moves [4] = '{108, -12, 12, -108};
-      logic [4:0]  states [4] = '{5'b11001, 5'b11010, 5'b11011, 5'b11000};
-      string       names [4] = '{"B locks 4.5 samples late", "B relocks 0.5 earlier",
-                                 "B relocks 0.5 later", "B relocks 4.5 earlier"};
-      for (int step = 0; step < 4; step++) begin
+      int          moves [14] = '{108, -12, 12, -108, 384, -384, 372, -372, 192, -192, 406, -406, 420, -420};
+      logic [4:0]  states [14] = '{5'b11001, 5'b11010, 5'b11011, 5'b11000, 5'b11001, 5'b11010, 5'b11011,
+                                   5'b11000, 5'b11001, 5'b11010, 5'b11011, 5'b11000, 5'b11001, 5'b11010};
+      string       names [14] = '{"B locks 4.5 samples late", "B relocks 0.5 earlier",
+                                  "B relocks 0.5 later", "B relocks 4.5 earlier", "B relocks 16 later",
+                                  "B relocks 16 earlier", "B relocks 15.5 later", "B relocks 15.5 earlier",
+                                  "B relocks 8 later", "B relocks 8 earlier", "B relocks 16.9 later",
+                                  "B relocks 16.9 earlier", "B relocks 17.5 later", "B relocks 17.5 earlier"};
+      for (int step = 0; step < 14; step++) begin
         mark = '{frames[0].size(), frames[1].size()};
         worst_early = 1.0e12;
         worst_late = -1.0e12;
@@ -445,14 +482,16 @@ module tb_rephase;
         check_registers(names[step]);
       end
     end
-    check(rephase_sent == 4, $sformatf("%0d re-anchors made, expected 4", rephase_sent));
+    check(rephase_sent == 14, $sformatf("%0d re-anchors made, expected 14", rephase_sent));
+    check(jumps[0] == 14 && jumps[1] == 14, $sformatf("slot counter jumps %0d and %0d, expected 14", jumps[0],
+                                                      jumps[1]));
 
     $display("tb: %0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #(64'd200_000_000);
+    #(64'd500_000_000);
     $display("FAIL time limit");
     $display("tb: %0d passed, %0d failed", passed, failed + 1);
     $finish;
