@@ -1,6 +1,5 @@
 package wairoa_pkg;
 
-  localparam int SAMPLE_CYCLES   = 24;
   localparam int FRAME_WORDS     = 30;
   localparam int SYMBOL_SAMPLES  = 512;
   localparam int SWAP_OFFSET     = 128;
