@@ -224,16 +224,18 @@ Second review
      - medium
      - The output framer keeps its old phase when the timebase re-anchors,
        so the latency changes after the gap.
-     - The rephase toggle drains the collector, flushes the output crossing
-       and phases the framer again on the first period of the new
-       schedule, as a reset does.
+     - The rephase toggle reaches the framer at once. The framer sends the
+       old frames still due, holds over the gap and takes the phase of the
+       first period of the new schedule as a reset does, without flushing
+       the crossing, so frames continue from J for moves of up to 16
+       samples earlier.
      - fixed
      - Unit test ``tests/unit/rephase`` (four re-anchors by half samples,
-       12 and 13 beams) passes at commit 60a1a95 and fails on a framer that
-       is not phased again (``MUTANT=no_rephase``). Unit test
-       ``tests/unit/outlink`` passes at the same commit. Top-level
-       scenarios ``late_b_10`` and ``late_b_16`` re-anchor and are
-       bit-exact at commit 81e49c2.
+       moves of 16, 15.5 and 8 samples both ways, 12 and 13 beams) passes
+       at commit 501f748 and fails on a framer that is not phased again
+       (``MUTANT=no_rephase``). Unit test ``tests/unit/outlink`` passes at
+       the same commit. Top-level scenarios ``late_b_10`` and ``late_b_16``
+       re-anchor and are bit-exact at commit 501f748.
    * - R13
      - medium
      - A gain update of only some elements rotates them against the

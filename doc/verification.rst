@@ -280,7 +280,9 @@ file with a known fault, made in the run's own build folder.
    * - ``outlink``
      - frame format, status and CRC at the pins at 12 and 13 beams, the
        30-word frame counter with the frame-start event in the capture
-       window, latency, re-anchor gap and rephasing, a ``clk_out`` reset
+       window, latency, re-anchor gap and rephasing, a ``clk_out`` reset,
+       frames cut by ``clk_dp`` resets with the inverted CRC of their words
+       and ``OUT_ERRORS``
      - none
    * - ``eth``
      - the host port at the RGMII pins: ARP, IPv4 and UDP checks, FCS and
@@ -296,8 +298,10 @@ file with a known fault, made in the run's own build folder.
      - none
    * - ``rephase``
      - design review R12: four re-anchors by half samples from a
-       provisional start on link A, at 12 and 13 beams, with every frame 6
-       sample periods after the later link's frame
+       provisional start on link A, then moves of 16, 15.5 and 8 samples
+       both ways and of 16.9 and 17.5 samples, at 12 and 13 beams, with
+       frames from J and every frame 6 sample periods after the later
+       link's frame
      - none
    * - ``protocol_cases``
      - protocol model counterexamples on the adaptation unit (hold kept
@@ -417,10 +421,10 @@ the machine carried other work.
        of c4428fc the restart case at the lock verdict failed twice with
        ``restart at lock + 0: link state 3, expected 1``
    * - ``outlink``
-     - 300
+     - 556
      - 0
-     - 36 s
-     -
+     - 40 s
+     - at commit 501f748
    * - ``protocol_cases``
      - 1,255
      - 0
@@ -432,10 +436,10 @@ the machine carried other work.
      -
      - at commit 8f33238 (CI on a clean clone)
    * - ``rephase``
-     - 468
+     - 1,784
      - 0
-     - 36 s
-     -
+     - 40 s
+     - at commit 501f748
    * - ``snapshot``
      - 8,823
      - 0
@@ -1343,10 +1347,27 @@ Checks seen to fail
        frame``, ``frame 000008 not sent next after fffff6`` and ``frame
        ffffcf status a0, expected a8``
    * - ``tests/unit/rephase``
-     - ``MUTANT=no_rephase``: a framer phased only after a ``clk_out``
-       reset
-     - 32 failures per phase, among them ``frame 000008 leaves 6.113
+     - ``MUTANT=no_rephase``: a framer whose slot counter never takes the
+       new schedule's phase
+     - 78 failures per phase, among them ``frame 000008 leaves 6.513
        sample periods after the later link's frame``
+   * - ``tests/unit/rephase``
+     - ``MUTANT=short_hold``: a hold window of 2 cycles before the jump to
+       the new phase
+     - 230 or 232 failures per phase, among them ``slot counter jumps
+       without an index from the hold window``
+   * - ``tests/unit/rephase``
+     - the collector and framer of commit 5da2fab, which drained for 8
+       sample periods and flushed the crossing at a re-anchor
+     - 64 failures per phase, among them ``B relocks 16 earlier: 12 beams,
+       frame 000192 not sent next after 000180`` and ``4 frames counted
+       missing``
+   * - ``tests/unit/outlink``
+     - the framer of commit 5da2fab, whose crossing reset cleared its CRC
+       stage
+     - 8 failures per run, among them ``clk_dp reset: 12 beams, frame
+       00000125 CRC word 0000, inverted CRC of the words sent b02d`` and
+       ``OUT_ERRORS 00000000, expected 0003 in 15:0``
    * - ``tests/unit/protocol_cases``
      - ``PLANT=1``, ``PLANT=2``: beam 2's master weight expected as the
        first seed set and ``REPEAT`` expected on executed sweep requests,

@@ -416,15 +416,17 @@ Output link
      - ``output_link.core.data_bridge``
    * - ``clk_dp``
      - ``clk_out``
-     - restart after a re-anchor drain
+     - restart at a re-anchor, the end of the old schedule
      - toggle
-     - once per re-anchor, never reset
+     - once per re-anchor, never reset. It changes at least one ``clk_dp``
+       cycle before the request of the new schedule's first event, whose
+       path has one register more, so it arrives first
      - ``output_link.core.data_bridge``
    * - ``clk_out``
      - ``clk_dp``
      - framer phased
      - level
-     - changes once after each flush
+     - changes once after each crossing reset
      - ``output_link.core.data_bridge``
    * - ``clk_out``
      - ``clk_ctl``
@@ -439,9 +441,9 @@ Output link
      - one per register write, never reset
      - ``output_link.core.status_out_bridge``
 
-The framer's reset input of the crossing bridge is ``rst_out`` or the
-framer's own flush request, so a re-anchor flushes the crossing as a
-``clk_out`` reset does.
+The framer's reset input of the crossing bridge is ``rst_out`` alone. A
+re-anchor does not flush the crossing, because frames of both schedules
+can be in it together.
 
 Host port
 ---------

@@ -68,7 +68,9 @@ bus from the timebase's frame toggle. The first event after the crossing
 leaves reset phases the slot counter, so that slot 0 comes ``FRAME_PHASE``
 = 127 cycles after that event. The frame of the phasing period leaves in
 that slot 0, and each later slot 0 carries the next index. Later events
-only check the phase. An event more than one cycle away from the expected
+only check the phase, except at a re-anchor, after which the first event
+of the new schedule phases the counter again (section Resets, Output link
+after a re-anchor). An event more than one cycle away from the expected
 slot raises ``ALARM`` and is counted. The counter is never moved by it,
 because the event's synchronizer may take one cycle more or less from frame
 to frame, and a 13-beam frame has no idle word to absorb a moved boundary.
@@ -77,9 +79,11 @@ At slot 0 the framer sends the frame at the head of the FIFO when its index
 is the one due. A frame whose index is 1 to 127 behind the one due is
 discarded and counted as stale. A frame ahead of the one due waits. When
 no frame is due, the slot is sent idle with the frame lane low, and it is
-counted as missing once the first frame has been sent. A payload entry that
-is missing when its word is due is sent as zero, and the frame's CRC word
-is inverted so that the receiver discards the frame.
+counted as missing once the first frame has been sent, unless it falls in a
+re-anchor gap. A payload entry that is missing when its word is due is sent
+as zero, and the frame's CRC word is the inverted CRC of the words sent, so
+that the receiver discards the frame. A frame in progress when a reset of
+``clk_dp`` flushes the crossing is completed in the same way.
 
 Latency
 -------
@@ -119,8 +123,8 @@ Timing
 
 The unit without its ODDRX2F cells (``beam_output_core``) was placed and
 routed alone with nextpnr-ecp5 0.11 out of context on the LFE5U-85F,
-grade 8, seed 1, by ``scripts/ooc/outlink_ooc.sh``. Each clock was
-constrained a third above its own rate.
+grade 8, seed 1, by ``scripts/ooc/outlink_ooc.sh`` at commit 501f748.
+Each clock was constrained a third above its own rate.
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +137,21 @@ constrained a third above its own rate.
      - FF
      - LUT RAM
    * - 12
-     - 193.2 MHz
-     - 196.1 MHz
-     - 296.9 MHz
-     - 1,529
-     - 2,095
+     - 209.1 MHz
+     - 172.3 MHz
+     - 275.6 MHz
+     - 1,537
+     - 2,160
      - 40
    * - 13
-     - 196.1 MHz
-     - 213.4 MHz
-     - 319.6 MHz
-     - 1,556
-     - 2,193
+     - 199.6 MHz
+     - 179.8 MHz
+     - 345.7 MHz
+     - 1,647
+     - 2,258
      - 40
 
-The path from the lane registers to the ODDRX2F inputs is timed only in the
-whole image. Grade 7 and other seeds were not run.
+The longest ``clk_out`` path runs from the head register through the take
+decision to the FIFO read enable, five LUT levels. The path from the lane
+registers to the ODDRX2F inputs is timed only in the whole image. Grade 7
+and other seeds were not run.

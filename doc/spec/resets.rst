@@ -75,7 +75,10 @@ Reset of one domain alone
        crossing to ``clk_out`` is flushed and the framer is phased again on
        the first frame-start event of the new schedule, so the latency is
        the constant again. A beam frame in progress on the pins is completed
-       with zero words and an inverted CRC.
+       with zero words in place of the beam words still to come and with the
+       inverted CRC of the words sent, and it is counted in ``OUT_ERRORS``
+       15:0. A frame whose beam words had all been taken when the crossing
+       entered reset leaves with its own CRC.
    * - ``clk_ctl``
      - register contents of every unit return to their reset values,
        except the supervision alarms, masks and counters, which only the
@@ -96,10 +99,28 @@ Reset of one domain alone
 Output link after a re-anchor
 -----------------------------
 
-A schedule re-anchor rephases the framer as a reset does. When the
-timebase's rephase toggle changes, the collector keeps writing frames for a
-further 8 sample periods, so that every frame of the old schedule up to
-index J - 18 still leaves. It then stops writing and signals the framer,
-which finishes the frame in progress, flushes the crossing and is phased
-again on the first frame-start event that follows, the one of index J. The
-re-anchor gap of 17 sample periods covers the drain and the flush.
+A schedule re-anchor phases the framer again without a reset, because the
+frames of the old schedule are still in the crossing when the new schedule
+starts. After a move of 16 samples earlier, the first period of J follows
+the last old period by one period, while the frame of J - 18 leaves the
+pins about 4.5 periods after its own period starts.
+
+The collector passes the change of the timebase's rephase toggle to the
+framer at once (the restart toggle) and keeps writing every frame. The
+restart reaches the framer when the frame-start event of J - 17 would
+have arrived, so the framer sends the old frames of the next four slot 0s (up to
+J - 18 after a move of at most 16 samples) and then holds its index due
+over the gap, without counting missing frames. The first frame-start event
+after the restart is that of J. Its frame is sent in the slot 0 that
+comes ``FRAME_PHASE`` = 127 cycles after that event, as after a reset, so
+the latency after the gap is the constant. The slot counter keeps the old
+phase until that slot 0 and then starts it afresh, and events are not
+checked against the phase in between. ``ALARM`` is cleared at that slot 0.
+
+The old frames have left the pins before the slot 0 of J. The timebase
+ends the last old period before the first new one starts, and every frame
+leaves the same time after its period, so at most the idle last word of the
+last old frame can be lost to the synchronizers' cycle of uncertainty.
+After a move of at most 16 samples earlier a whole frame slot lies between
+them. A second re-anchor before the frame of J has left starts the sequence
+again, and the frames of the schedule between the two are not sent.

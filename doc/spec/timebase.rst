@@ -316,10 +316,10 @@ At a re-anchor for join index J, the old schedule plays up to and including
 index J - 18, and the new schedule starts with index J. The 17 indices
 J - 17 to J - 1 are not played and no beam frames are sent for them,
 whichever way the schedule moves. ``ANCHOR_EPOCH`` increments from index J.
-The output framer uses the gap to restart: it finishes the frame in
-progress, flushes its crossing FIFO and phases its frame counter again on
-the frame-start toggle of index J, so the latency after the gap is again
-the constant.
+The output framer sends every old frame up to J - 18, sends nothing for
+the gap and phases its frame counter again on the frame-start toggle of
+index J, so beam frames continue from J and the latency after the gap is
+again the constant (section Resets, Output link after a re-anchor).
 
 With moves of at most 16 samples earlier, which covers links 16 samples
 apart, the old schedule always finishes J - 18 before J starts. A larger

@@ -103,7 +103,8 @@ a relock request that is refused.
 A stand-in for the timebase plays periods at a schedule, changes
 `rephase_toggle` once after the last old period of a re-anchor, skips the
 17 gap indices and starts the new schedule at J, 30 indices after the
-decision. The playout of index k starts 36 cycles after the first bit of
+decision. As the timebase does, it ends the old schedule earlier when the
+next old period would not end before the new start. The playout of index k starts 36 cycles after the first bit of
 frame k of the later link (R + M), so a beam frame must leave 6 sample
 periods (144 `clk_dp` cycles) after that first bit. The engine outputs
 arrive 60 cycles after each period starts. Units with 12 and 13 beams run
@@ -112,8 +113,13 @@ side by side.
 The schedule starts provisionally on link A alone (status 10100), then
 moves four times by odd numbers of half samples: B locks 4.5 samples
 after A (+108 cycles), relocks 0.5 earlier (-12), 0.5 later (+12) and
-4.5 earlier (-108). The 24-bit frame index wraps before the first
-re-anchor, and the first gap lies across the wrap. `clk_dp` runs at four
+4.5 earlier (-108). Ten more moves follow, each later one undone by the
+next: 16, 15.5 and 8 samples (±384, ±372, ±192 cycles), where the earlier
+moves leave 24, 36 and 216 cycles between the last old period and J, and
+beyond the requirements 16.9 and 17.5 samples (±406, ±420), where the old
+schedule ends 2 cycles before J and at J - 19. The 24-bit frame index
+wraps before the first re-anchor, and the first gap lies across the
+wrap. `clk_dp` runs at four
 phases against `clk_out`, two with 60 ps and two with 1.1 ns of edge
 jitter.
 
@@ -121,29 +127,41 @@ jitter.
 |---|---|
 | every frame | CRC, status byte as sent (`ALARM` clear), every beam word, zero idle words, index steps of one except J - 18 to J, no frame of a gap index |
 | latency | first bit of frame k 6 sample periods ± 4 `clk_dp` cycles after the later link's frame k, and 1,096.5 to 1,104.8 ns after its playout starts (widened by twice the jitter) |
-| each re-anchor | the last old frame J - 18 is sent and frame J follows it; afterwards `OUT_STATUS` phased, sending, no alarm, toggle phase 22 to 24; `OUT_ERRORS` zero; no frame with a bad CRC or cut short |
+| each re-anchor | the last old frame (J - 18, or J - 19 at 17.5 samples) is sent and frame J follows it; afterwards `OUT_STATUS` phased, sending, no alarm, toggle phase 22 to 24; `OUT_ERRORS` zero; no frame counted missing in `OUT_FRAMES`; no frame with a bad CRC or cut short |
+| each jump of the slot counter | the framer's index due was loaded from an event inside its hold window (read from the framer's signals), and 14 jumps in all |
 
-Every frame leaves 6.000 to 6.025 sample periods after the later link's
-frame in every run.
+Every frame leaves 5.988 to 6.025 sample periods after the later link's
+frame in every run. The values below 6.000 come from the moves of 16.9
+samples, whose 406 cycles move the schedule against `clk_out` by a
+fraction of a cycle.
+
+On the collector and framer of commit 5da2fab, which drained for 8 sample
+periods and flushed the crossing, the test fails 64 checks in every run:
+after 16 samples earlier `frame 000192 not sent next after 000180` (the
+next frame is 00019a), after 15.5, 16.9 and 17.5 samples earlier the same
+with `ALARM` raised in the last old frames and phase errors counted, and 4
+frames counted missing at every re-anchor.
 
 | `PLANT` | Fault | Reported |
 |---|---|---|
-| 1 | frames expected 5.5 periods after the later link | `A alone: 12 beams, frame ffffcf leaves 6.012 sample periods after the later link's frame (1101.6 ns after its playout)`, 10 failures per run |
-| 2 | stimulus: no rephase toggle at the re-anchors | frames stop after the first gap: `frame 000008 not sent next after fffff6`, `OUT_STATUS 00000807`, `OUT_ERRORS 002d0000` (45 phase errors) |
+| 1 | frames expected 5.5 periods after the later link | `A alone: 12 beams, frame ffffcf leaves 6.012 sample periods after the later link's frame (1101.6 ns after its playout)`, 30 failures per run |
+| 2 | stimulus: no rephase toggle at the re-anchors | frames stop after the first gap: `frame 000008 not sent next after fffff6`, `OUT_STATUS 00000807`, `OUT_ERRORS 002e0000` (46 phase errors) |
 | 3 | status byte expected with one more epoch | `frame ffffcf status a0, expected a8` |
 
 `MUTANT=no_rephase` runs the test on a copy of the framer, made by
-`mutate.py` in the run's build folder, whose slot counter is phased only by
-the first frame-start event after a `clk_out` reset. After each flush it
-runs on from where the flush left it, and frames wait for its slot 0. The
-run fails with 32 failures per phase, for example `B locks 4.5 samples
-late: 12 beams, frame 000008 leaves 6.113 sample periods after the later
-link's frame (1126.2 ns after its playout)` and the status byte with
-`ALARM` set, and the latency grows from 6.11 to 6.29 periods over the four
-re-anchors.
+`mutate.py` in the run's build folder, whose slot counter never jumps to
+the new phase, so the frames of the new schedule wait for the old phase's
+slot 0. The run fails with 78 failures per phase, for example `B locks 4.5
+samples late: 12 beams, frame 000008 leaves 6.513 sample periods after the
+later link's frame (1223.8 ns after its playout)` and the status byte with
+`ALARM` set. `MUTANT=short_hold` shortens the hold window before the jump
+to 2 cycles, so the index due is never loaded from the event of J + 4. It
+fails 230 or 232 checks per phase, among them `12 beams: slot counter
+jumps without an index from the hold window` and frames 23 periods late.
 
 Not covered: a rephase toggle later in the gap than right after the last
-old period, a re-anchor during a `clk_out` reset, moves beyond 16 samples.
+old period, a re-anchor during a `clk_out` reset, a second re-anchor
+before the first frame of J has left, moves of more than 17.5 samples.
 
 ## Partial gain update (R13)
 
