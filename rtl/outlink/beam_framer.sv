@@ -230,8 +230,8 @@ module beam_framer #(
   end
 
   // a crossing reset leaves the frame in progress to finish; its payload
-  // entries are gone with the fifo, so it ends with zero words and its
-  // crc inverted
+  // entries are gone with the fifo, so it ends with zero words, and its
+  // crc is inverted even when every beam word had been taken
   always_ff @(posedge clk_out)
     if (rst_out) begin
       frame_active <= 1'b0;
@@ -264,6 +264,8 @@ module beam_framer #(
       end else begin
         word_a <= '0;
       end
+      if (crossing_rst && frame_active && !at_zero && !past_payload)
+        frame_bad <= 1'b1;
       bad_a <= frame_bad;
     end
 

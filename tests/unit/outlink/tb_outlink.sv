@@ -415,21 +415,22 @@ module tb_outlink;
       check(bad_frames[unit] <= 1, $sformatf("%0d beams: %0d frames with a bad CRC after a clk_out reset", 12 + unit, bad_frames[unit]));
     end
 
-    // clk_dp reset alone while a frame is on the pins, three times at
-    // different points of the frame. The schedule stops as the timebase's
-    // does and starts again at the next index.
+    // clk_dp reset alone while a frame is on the pins, four times at
+    // different points of the frame, the last one after the last beam word
+    // of 12 beams has been taken. The schedule stops as the timebase's does
+    // and starts again at the next index.
     begin
       int errors_before [2];
       int bad_before [2];
       int boundary_before [2];
-      int offsets [3] = '{2, 8, 14};
+      int offsets [4] = '{2, 8, 14, 16};
       for (int unit = 0; unit < 2; unit++) begin
         read(unit, 16'h4002, data, status);
         errors_before[unit] = int'(data[15:0]);
         bad_before[unit] = bad_list[unit].size();
         boundary_before[unit] = boundary_errors[unit];
       end
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < 4; n++) begin
         @(posedge beam_frame[0]);
         repeat (offsets[n]) @(posedge clk_out);
         @(posedge clk_dp);
@@ -451,7 +452,7 @@ module tb_outlink;
         int cut_frames;
         beams = 12 + unit;
         cut_frames = bad_list[unit].size() - bad_before[unit];
-        check(cut_frames == 3, $sformatf("clk_dp reset: %0d beams, %0d frames with a bad CRC, expected 3",
+        check(cut_frames == 4, $sformatf("clk_dp reset: %0d beams, %0d frames with a bad CRC, expected 4",
                                          beams, cut_frames));
         for (int f = bad_before[unit]; f < bad_list[unit].size(); f++) begin
           frame_t frame;
@@ -484,14 +485,15 @@ module tb_outlink;
           for (int w = 3 + 2 * beams; w < 30; w++)
             if (frame.words[w] != 0)
               genuine = 1'b0;
-          $display("clk_dp reset: %0d beams, frame %h cut at beam %0d", beams, k, first_zero);
-          check(first_zero >= 0 && genuine,
+          $display("clk_dp reset: %0d beams, frame %h cut %s", beams, k,
+                   first_zero < 0 ? "after its last beam" : $sformatf("at beam %0d", first_zero));
+          check(genuine,
                 $sformatf("clk_dp reset: %0d beams, frame %h not zero from its cut on", beams, k));
         end
         read(unit, 16'h4002, data, status);
-        check(status == 0 && int'(data[15:0]) - errors_before[unit] == 3 && data[31:16] == 0,
+        check(status == 0 && int'(data[15:0]) - errors_before[unit] == 4 && data[31:16] == 0,
               $sformatf("clk_dp reset: %0d beams, OUT_ERRORS %h, expected %04x in 15:0", beams, data,
-                        errors_before[unit] + 3));
+                        errors_before[unit] + 4));
         check(boundary_errors[unit] == boundary_before[unit],
               $sformatf("clk_dp reset: %0d beams, %0d frames cut short", beams,
                         boundary_errors[unit] - boundary_before[unit]));
