@@ -235,7 +235,7 @@ Second review
        at commit 501f748 and fails on a framer that is not phased again
        (``MUTANT=no_rephase``). Unit test ``tests/unit/outlink`` passes at
        the same commit. Top-level scenarios ``late_b_10`` and ``late_b_16``
-       re-anchor and are bit-exact at commit 501f748.
+       re-anchor and are bit-exact at commit 212561b.
    * - R13
      - medium
      - A gain update of only some elements rotates them against the

@@ -421,10 +421,10 @@ the machine carried other work.
        of c4428fc the restart case at the lock verdict failed twice with
        ``restart at lock + 0: link state 3, expected 1``
    * - ``outlink``
-     - 556
+     - 604
      - 0
      - 40 s
-     - at commit 501f748
+     - at commit 212561b
    * - ``protocol_cases``
      - 1,255
      - 0
@@ -439,7 +439,7 @@ the machine carried other work.
      - 1,784
      - 0
      - 40 s
-     - at commit 501f748
+     - at commit 212561b
    * - ``snapshot``
      - 8,823
      - 0
@@ -1364,10 +1364,15 @@ Checks seen to fail
        missing``
    * - ``tests/unit/outlink``
      - the framer of commit 5da2fab, whose crossing reset cleared its CRC
-       stage
+       stage, with three resets
      - 8 failures per run, among them ``clk_dp reset: 12 beams, frame
        00000125 CRC word 0000, inverted CRC of the words sent b02d`` and
        ``OUT_ERRORS 00000000, expected 0003 in 15:0``
+   * - ``tests/unit/outlink``
+     - the framer of commit 501f748, which inverted the CRC of a frame cut
+       by a ``clk_dp`` reset only when a beam word was missing
+     - 2 failures per run, ``12 beams, 3 frames with a bad CRC, expected
+       4`` and ``OUT_ERRORS 00000003, expected 0004 in 15:0``
    * - ``tests/unit/protocol_cases``
      - ``PLANT=1``, ``PLANT=2``: beam 2's master weight expected as the
        first seed set and ``REPEAT`` expected on executed sweep requests,

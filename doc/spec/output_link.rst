@@ -123,7 +123,7 @@ Timing
 
 The unit without its ODDRX2F cells (``beam_output_core``) was placed and
 routed alone with nextpnr-ecp5 0.11 out of context on the LFE5U-85F,
-grade 8, seed 1, by ``scripts/ooc/outlink_ooc.sh`` at commit 501f748.
+grade 8, seed 1, by ``scripts/ooc/outlink_ooc.sh`` at commit 212561b.
 Each clock was constrained a third above its own rate.
 
 .. list-table::
@@ -137,21 +137,25 @@ Each clock was constrained a third above its own rate.
      - FF
      - LUT RAM
    * - 12
-     - 209.1 MHz
-     - 172.3 MHz
-     - 275.6 MHz
-     - 1,537
+     - 215.8 MHz
+     - 189.4 MHz
+     - 307.7 MHz
+     - 1,580
      - 2,160
      - 40
    * - 13
-     - 199.6 MHz
-     - 179.8 MHz
-     - 345.7 MHz
-     - 1,647
+     - 210.8 MHz
+     - 190.7 MHz
+     - 265.0 MHz
+     - 1,604
      - 2,258
      - 40
 
-The longest ``clk_out`` path runs from the head register through the take
-decision to the FIFO read enable, five LUT levels. The path from the lane
+The LUT figures move by about 40 between runs of logically near designs,
+because synthesis maps the decisions differently (1,537 and 1,647 at commit
+501f748, whose framer lacks one term). The framer synthesized alone takes
+351 LUT4 and 76 carry cells at 12 beams. The longest ``clk_out`` path runs
+from the head register through the take decision to the FIFO read enable,
+five LUT levels. The path from the lane
 registers to the ODDRX2F inputs is timed only in the whole image. Grade 7
 and other seeds were not run.

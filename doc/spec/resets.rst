@@ -77,8 +77,9 @@ Reset of one domain alone
        the constant again. A beam frame in progress on the pins is completed
        with zero words in place of the beam words still to come and with the
        inverted CRC of the words sent, and it is counted in ``OUT_ERRORS``
-       15:0. A frame whose beam words had all been taken when the crossing
-       entered reset leaves with its own CRC.
+       15:0. This holds for every frame whose CRC word had not been formed
+       when the crossing entered reset, including one whose beam words had
+       all been taken.
    * - ``clk_ctl``
      - register contents of every unit return to their reset values,
        except the supervision alarms, masks and counters, which only the

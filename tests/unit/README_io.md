@@ -15,7 +15,7 @@ failure, missing tool, build error or time-out. Outputs and logs go to
 | `common` | `async_fifo`, `cdc_toggle_rx`, `cdc_bus`, `cdc_reset_bridge`, `crc16_word` | passes, 544,999 checks at commit 6ab97c8 (547,476 at 202b794) |
 | `linkrx` | `element_link_rx` with the IDDRX2F, DELAYF and CLKDIVF models | passes, 81,301 checks at commit 8ce5a13 |
 | `timebase` | `timebase` and `link_registers` with two `element_link_rx` | passes, 288 checks at commit 8f33238 |
-| `outlink` | `beam_output` at 12 and 13 beams with the ODDRX2F and CLKDIVF models | passes, 556 checks at commit 501f748 (fails 64 of them on the framer before it, see below) |
+| `outlink` | `beam_output` at 12 and 13 beams with the ODDRX2F and CLKDIVF models | passes, 604 checks at commit 212561b (fails some on earlier framers, see below) |
 | `eth` | `eth_host_port` with the IDDRX1F and ODDRX1F models, and the reset gate of its bus master and registers | passes, 782 checks at commit 6ab97c8 (336 at 202b794) |
 
 A planted fault is selected with `PLANT=n` in the environment. It changes
@@ -231,15 +231,19 @@ or 23 and 24, in three of those runs).
 | steady frames with changing status | status byte, index, every beam word, zero idle words, CRC; frame starts exactly 120 bits apart; first bit of frame k 1,096.5 to 1,104.8 ns after its period starts (widened by twice the jitter in the jittered runs); `OUT_STATUS` phased, sending, no alarm, toggle phase 22 to 24; no phase error and no inverted CRC counted |
 | re-anchor | rephase toggle after the last old period, 17 indices not played, new schedule 37 cycles later; every old frame leaves, frames resume from J at the same latency |
 | `clk_out` reset alone in mid-frame | frames resume with the same latency and content, at most one frame with a bad CRC |
-| `clk_dp` reset alone, three times, 2, 8 and 14 `clk_out` cycles after a frame starts at the pins, the schedule stopped for 6 samples | each cut frame keeps its status, index and the beam words up to the cut, carries zero words after it and in the idle words, and ends with the inverted CRC of the words received; no frame cut short; `OUT_ERRORS` 15:0 up by 3; later frames at the latency |
+| `clk_dp` reset alone, four times, 2, 8, 14 and 16 `clk_out` cycles after a frame starts at the pins, the schedule stopped for 6 samples | each cut frame keeps its status, index and the beam words up to the cut, carries zero words after it and in the idle words, and ends with the inverted CRC of the words received; no frame cut short; `OUT_ERRORS` 15:0 up by 4; later frames at the latency |
 
 The first 13-beam frame is checked against `beam_frames` of the model.
 
-The `clk_dp` reset case fails on the framer of commit 5da2fab, whose
-crossing reset cleared the CRC stage: 8 failures in every run, for example
-`frame 00000125 CRC word 0000, inverted CRC of the words sent b02d` and
-`OUT_ERRORS 00000000, expected 0003 in 15:0`. The frames are cut at beams
-5, 8 and 11 in every run.
+The frames are cut at beams 5, 8 and 11, and after the last beam at 12
+beams or at beam 12 at 13 beams, in every run. With three resets the case
+failed on the framer of commit 5da2fab, whose crossing reset cleared the
+CRC stage: 8 failures in every run, for example `frame 00000125 CRC word
+0000, inverted CRC of the words sent b02d` and `OUT_ERRORS 00000000,
+expected 0003 in 15:0`. The fourth reset fails on the framer of commit
+501f748, which inverted the CRC only when a beam word was missing: 2
+failures in every run, `12 beams, 3 frames with a bad CRC, expected 4`
+and `OUT_ERRORS 00000003, expected 0004 in 15:0`.
 
 Not covered: `OUT_DROPS` and `OUT_COLLECT`, `OUT_CONTROL`, `clk_ctl`
 resets, register access in the first cycle after a reset, a missing
