@@ -15,7 +15,8 @@ from .pilot_beam import code_bits_to_words
 from .frames import element_frames
 from .image import (BEAM_BASE, BEAM_STRIDE, CALIBRATION_BASE, CODE, COMMIT, GAIN_APPLY, HOLD_CLEAR, HOLD_SET, MASK,
                     PATTERN, PHASE, REFERENCE, SAMPLE_CYCLES, SEED, STEP, TONE_DELAY, TONE_FREQ, TONE_LENGTH,
-                    TONE_LEVEL, TONE_R, TONE_START, Image, LinkStream, late_link_join)
+                    TONE_LEVEL, TONE_R, TONE_START, DROP_FRAMES, JOIN_OFFSET, LOCK_FRAMES, ANCHOR_TOLERANCE,
+                    OUT_ERRORS, Image, LinkStream, late_link_join, line_step)
 from .datapath import UNITY_GAIN, gain_correct
 from .scenario import Scenario
 from .supervision import ALARM, ALARM_MASK, ALL_ALARMS, BEAM_HOLD, COUNTERS, CONDITION, EVENTS
@@ -51,6 +52,7 @@ SNAP_ARM = 0x3000
 SNAP_STATUS = 0x3001
 SNAP_DONE_COMPLETE = 0x13
 SNAPSHOT_SAMPLES = SNAPSHOT_BLOCKS * BLOCK_SAMPLES
+GAP = 17
 
 
 def parse_number(value):
@@ -164,20 +166,68 @@ def captured_elements(lines, first, start_line, arm):
     return gain_correct(raw, np.tile([UNITY_GAIN, 0], (32, 1)))
 
 
+def index_steps(case):
+    """(line, step) pairs of each link: from that line on its frames carry indices ``step`` higher."""
+    steps = {link: sorted((int(line), int(step)) for line, step in case.get("index_steps", {}).get(link, []))
+             for link in LINK_SIDES}
+    for link in LINK_SIDES:
+        if any(step <= 0 for _, step in steps[link]):
+            raise ValueError("an index step makes the delay shorter, so it is positive")
+    return steps
+
+
+def step_rejoin(case, first, steps):
+    """Join of the links whose delay becomes shorter after an absence, and whether it re-anchors.
+
+    A link that steps on line L sends nothing on at least DROP_FRAMES lines
+    before L, so it drops, relocks on lines L to L + 7 and joins at its index
+    of line L + 47. The schedule re-anchors there when the later link's
+    arrival moves by more than ANCHOR_TOLERANCE cycles. When both links step,
+    they step on the same line by the same amount, so the link measured first
+    decides the new schedule and the other joins at the same index.
+    """
+    stepping = [link for link in LINK_SIDES if steps[link]]
+    if not stepping:
+        return None
+    if any(len(steps[link]) > 1 for link in stepping) or len({tuple(steps[link]) for link in stepping}) > 1:
+        raise ValueError("one index step per case, the same on both links when both step")
+    if case.get("telemetry") or case.get("snapshot") or case.get("late_start") or case.get("resets") \
+            or case.get("faults") or case.get("outages") or any(entry.get("adapt") for entry in case["beam_settings"]):
+        raise ValueError("an index step is modelled with every beam in hold and no other fault")
+    if any(case["timing"]["drift_ps"][link] for link in LINK_SIDES):
+        raise ValueError("an index step is modelled without drift")
+    line, step = steps[stepping[0]][0]
+    for link in stepping:
+        if not any(last == line - 1 and last - start + 1 >= DROP_FRAMES
+                   for start, last in case.get("unsent", {}).get(link, [])):
+            raise ValueError(f"link {link} must send nothing on the {DROP_FRAMES} lines before its index step")
+    cycles = {link: case["timing"]["start_ps"][link] / SAMPLE_PS * SAMPLE_CYCLES for link in LINK_SIDES}
+    moved = {link: cycles[link] - (SAMPLE_CYCLES * step if link in stepping else 0) for link in LINK_SIDES}
+    shift = max(moved.values()) - max(cycles.values())
+    if ANCHOR_TOLERANCE - 2 <= abs(shift) <= ANCHOR_TOLERANCE + 2:
+        raise ValueError("the arrival moves within 2 cycles of ANCHOR_TOLERANCE")
+    returned = {link: (first + line + step) & 0xFFFFFFFF for link in stepping}
+    return {"join": (first + line + step + LOCK_FRAMES - 1 + JOIN_OFFSET) & 0xFFFFFFFF,
+            "reanchor": abs(shift) > ANCHOR_TOLERANCE, "returned": returned}
+
+
 def generate(case, out):
     first = parse_number(case["first_index"])
     frames = int(case["frames"])
     signal = case["signal"]
     scenario = Scenario(signal["geometry"], signal["variant"], signal["snr_db"])
-    raw = scenario.raw_samples(first, frames)
-    indices = (first + np.arange(frames)) & 0xFFFFFFFF
+    steps = index_steps(case)
+    advance = max(line_step(steps[link], frames) for link in LINK_SIDES)
+    raw = scenario.raw_samples(first, frames + advance)
+    indices = (first + np.arange(frames + advance)) & 0xFFFFFFFF
     if "tone" in case:
         raw = add_tone(raw, indices, case["tone"])
 
     # link files
     lines = {}
     for side, link in enumerate(LINK_SIDES):
-        words = element_frames(indices, raw[:, 16 * side:16 * side + 16])
+        rows = np.arange(frames) + np.array([line_step(steps[link], line) for line in range(frames)], dtype=np.int64)
+        words = element_frames(indices[rows], raw[rows, 16 * side:16 * side + 16])
         corrupted = set(case.get("crc_errors", {}).get(link, []))
         for line in corrupted:
             words[line, 26] ^= 0x0001
@@ -200,7 +250,8 @@ def generate(case, out):
                 for first_line, last_line in case.get("outages", {}).get(link, [])]
     (out / "timing.txt").write_text("".join(
         f"start {link} {timing['start_ps'][link]}\ndrift {link} {timing['drift_ps'][link]}\n" for link in LINK_SIDES)
-        + "".join(f"outage {link} {first_line} {last_line}\n" for link, first_line, last_line in outages))
+        + "".join(f"outage {link} {first_line} {last_line}\n" for link, first_line, last_line in outages)
+        + "".join(f"index {link} {line} {step}\n" for link in LINK_SIDES for line, step in steps[link]))
 
     # host transactions, commit and hold indices placed after the estimated arrival of their line
     host = case["host"]
@@ -222,10 +273,14 @@ def generate(case, out):
     def time_after(lines):
         """Latest time in ps at which the host has answered ``lines`` transactions."""
         time_ps = (host["start_us"] + host["setup_transactions"] * host["transaction_us"]) * 1e6
+        previous = None
         for kind, _, value in lines:
-            if kind == "F":
+            batched, previous = kind == "M" and previous == "M", kind
+            if kind == "F" or batched:
                 continue
-            if kind == "A":
+            if kind == "D":
+                time_ps += value * 1e3
+            elif kind == "A":
                 time_ps = max(time_ps, later_start + ((value - first) & 0xFFFFFFFF) * SAMPLE_PS)
             elif kind == "S":
                 time_ps += host.get("block_us", 3 * host["transaction_us"]) * 1e6
@@ -321,6 +376,30 @@ def generate(case, out):
         late_index = (index_at(time_after(transactions)) - LATE_SAMPLES) & 0xFFFFFFFF
         transactions.append(("L", address, late_index))
 
+    # one register batch of writes that leave every register as it was,
+    # after a read of the register whose value "=" writes back
+    batch = case.get("write_batch")
+    if batch:
+        if case.get("gain_update") or "flash_update" in case:
+            raise ValueError("a write batch rewrites reset values and unity gains, so the case has no gain "
+                             "update or flash update")
+        transactions.append(("Q", parse_number(batch["read"]), None))
+        transactions += [("M", parse_number(address), None if data == "=" else parse_number(data))
+                         for address, data in batch["writes"]]
+
+    # reads once the frame of a line has started at the later link's pins;
+    # a link that sends nothing for DROP_FRAMES periods or more before them
+    # leaves LOCKED, one LINK_DROP
+    counted = 0
+    for entry in case.get("reads", []):
+        line = int(entry["line"])
+        transactions += [("F", 0, f"unsent_{link}") for link in LINK_SIDES
+                         for start, last in case.get("unsent", {}).get(link, [])
+                         if counted <= start and last < line and last - start + 1 >= DROP_FRAMES]
+        counted = line
+        transactions.append(("A", 0, (first + line) & 0xFFFFFFFF))
+        transactions += [("R", parse_number(address), None) for address in entry["addresses"]]
+
     # resets of one domain: the host waits for the index, writes RESET and
     # waits again until the window of optional frames has passed. A clk_eth
     # reset is made by stopping the Ethernet oscillator under a timed
@@ -332,6 +411,8 @@ def generate(case, out):
         reset_index = (first + int(entry["line"])) & 0xFFFFFFFF
         window = int(entry["window"])
         transactions.append(("A", 0, reset_index))
+        if "delay_ns" in entry:
+            transactions.append(("D", 0, int(entry["delay_ns"])))
         if entry["domain"] == "eth" and entry.get("register"):
             transactions.append(("H", RESET_REGISTER, 1 << RESET_BITS["eth"]))
         elif entry["domain"] == "eth":
@@ -345,6 +426,7 @@ def generate(case, out):
             if entry["domain"] in ("dp", "la", "lb"):
                 transactions.append(("F", 0, f"reset_{entry['domain']}"))
         transactions.append(("A", 0, (reset_index + window) & 0xFFFFFFFF))
+        transactions += [("R", parse_number(address), None) for address in entry.get("reads", [])]
         windows.append((reset_index, int(entry.get("gap", window)), entry["domain"], window))
 
     # faults seen by supervision: a lock loss of the main PLL resets clk_dp,
@@ -389,6 +471,14 @@ def generate(case, out):
             image.anchor_epoch += int(reanchor)
             if reanchor:
                 image.supervision.event("reanchor")
+    rejoin = step_rejoin(case, first, steps)
+    if rejoin and rejoin["reanchor"]:
+        image.reanchor_indices.append(rejoin["join"])
+        image.supervision.event("reanchor")
+    if any(address == OUT_ERRORS for kind, address, _ in transactions if kind == "R") and (
+            any(entry["domain"] == "out" for entry in case.get("resets", []))
+            or any(entry["fault"] == "main_unlock" for entry in case.get("faults", []))):
+        raise ValueError("OUT_ERRORS is not modelled across a clk_out reset")
     read_values = iter(image.host([(kind, address, value or 0) for kind, address, value in transactions
                                    if kind in "WTRELF" and address != RESET_REGISTER
                                    and not is_snapshot(address)
@@ -408,7 +498,7 @@ def generate(case, out):
     # clocks after its last word to write its tag
     model_lines = {link: [row if not any(line + 1 == first_line for first_line, _ in case.get("outages", {}).get(link, []))
                           else [0] + row[1:] for line, row in enumerate(lines[link])] for link in LINK_SIDES}
-    streams = {link: LinkStream.from_lines(model_lines[link], first) for link in LINK_SIDES}
+    streams = {link: LinkStream.from_lines(model_lines[link], first, steps[link]) for link in LINK_SIDES}
     for stream in streams.values():
         stream.joined_from = (first + start_line) & 0xFFFFFFFF
     played = frames - start_line
@@ -417,6 +507,18 @@ def generate(case, out):
     end = played - int(case.get("expected_end_margin", 16))
     if begin >= end or not known[begin:end].all():
         raise ValueError("the expected range holds frames of an unknown bank")
+    # the old schedule plays frames of the returned link's new indices with
+    # the latency of its old delay, which the testbench does not time, and
+    # no frame is sent in the re-anchor gap
+    skipped = np.zeros(played, dtype=bool)
+    if rejoin and rejoin["reanchor"]:
+        join = rejoin["join"]
+        returned = min(rejoin["returned"].values(), key=lambda index: (index - first) & 0xFFFFFFFF)
+        windows.append((returned, (join - GAP - returned) & 0xFFFFFFFF, "step", 0))
+        offset = (join - GAP - first - start_line) & 0xFFFFFFFF
+        if not begin < offset < end - GAP:
+            raise ValueError("the re-anchor gap lies outside the expected range")
+        skipped[offset:offset + GAP] = True
     optional = np.zeros(played, dtype=bool)
     for reset_index, window, _, _ in windows:
         offset = (reset_index - first - start_line) & 0xFFFFFFFF
@@ -425,6 +527,8 @@ def generate(case, out):
         optional[offset:offset + window] = True
     rows = []
     for n in range(begin, end):
+        if skipped[n]:
+            continue
         if optional[n]:
             rows.append(f"- {(first + start_line + n) & 0xFFFFFFFF:08x}\n")
         else:
@@ -455,6 +559,12 @@ def generate(case, out):
             host_lines.append(f"U {value:08x}")
         elif kind == "S":
             host_lines.append(f"S {value:x}")
+        elif kind == "D":
+            host_lines.append(f"D {value:08x}")
+        elif kind == "Q":
+            host_lines.append(f"R {address:04x} -")
+        elif kind == "M":
+            host_lines.append(f"M {address:04x} " + ("=" if value is None else f"{value:08x}"))
         elif kind == "F":
             continue
         else:

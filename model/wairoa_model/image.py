@@ -50,6 +50,10 @@ TONE_PARTIAL = 0x20BD
 TONE_R = 0x20C0
 
 LINK_SIDES = ("a", "b")
+LINK_BASE = 0x1000
+LINK_STRIDE = 0x100
+REFUSALS = 0x05
+OUT_ERRORS = 0x4002
 # the swap of an update is seen in clk_ctl a few cycles after its index
 SWAP_SETTLE = 8
 
@@ -66,6 +70,11 @@ def late_link_join(first_line, delay_early_cycles, delay_late_cycles):
     return join_line, step > ANCHOR_TOLERANCE
 
 
+def line_step(steps, line):
+    """Index advance of a link file line from the (line, step) pairs at or before it."""
+    return sum(step for first_line, step in steps if first_line <= line)
+
+
 class RefusedCommand(ValueError):
     pass
 
@@ -77,14 +86,18 @@ class LinkStream:
     joined_from: int = None
 
     @classmethod
-    def from_lines(cls, lines, first_index):
-        """Link file lines (control, 30 words) from the line of ``first_index`` on."""
+    def from_lines(cls, lines, first_index, steps=()):
+        """Link file lines (control, 30 words) from the line of ``first_index`` on.
+
+        Each (line, step) of ``steps`` advances the index of that line and of
+        every later one by ``step``, as a link whose delay became shorter.
+        """
         stream = cls()
         sent = [(j, line[1:]) for j, line in enumerate(lines) if line[0] & 1]
         if sent:
             index, raw, good = parse_element_frames(np.array([words for _, words in sent]))
             for (j, _), frame_index, samples, ok in zip(sent, index, raw, good):
-                expected = (first_index + j) & INDEX_MASK
+                expected = (first_index + j + line_step(steps, j)) & INDEX_MASK
                 stream.frames[expected] = (samples, bool(ok) and int(frame_index) == expected)
         return stream
 
@@ -101,6 +114,8 @@ class Image:
         self.dp_resets = []
         self.reset_gaps = []
         self.anchor_epoch = 0
+        self.reanchor_indices = []
+        self.cut_frames = 0
         self.supervision = Supervision()
         self.tone = {TONE_FREQ: 0, TONE_LENGTH: 12, TONE_LEVEL: 8192, TONE_DELAY: 2048}
         self.tone_windows = []
@@ -167,6 +182,12 @@ class Image:
             if not self.tone_windows:
                 raise RefusedCommand("tone report read before any window")
             return self._tone_read(len(self.tone_windows) - 1, address)
+        # no join of a modelled case is refused
+        if address in (LINK_BASE + REFUSALS, LINK_BASE + LINK_STRIDE + REFUSALS):
+            return 0
+        # each clk_dp reset completes the frame in progress with an inverted CRC
+        if address == OUT_ERRORS:
+            return self.cut_frames & 0xFFFF
         beam, offset = self._beam(address)
         staging = beam.staging
         if CODE <= offset < CODE + 16:
@@ -333,6 +354,7 @@ class Image:
                 self.supervision.event("late_command")
             elif kind == "F":
                 self.supervision.fault(value)
+                self.cut_frames += value == "reset_dp"
         return reads
 
     # datapath
@@ -411,10 +433,11 @@ class Image:
         hold_any = np.array([any(beam.hold_at(int(k)) for beam in self.beams) for k in indices])
         # a clk_dp reset clears the re-anchor count, so ANCHOR_EPOCH is 0 after it
         anchor_epoch = np.full(count, self.anchor_epoch & 3, dtype=np.int64)
-        for index in self.dp_resets:
-            offset = (index - first_index) & INDEX_MASK
+        epoch_events = [((index - first_index) & INDEX_MASK, False) for index in self.dp_resets]
+        epoch_events += [((index - first_index) & INDEX_MASK, True) for index in self.reanchor_indices]
+        for offset, reanchor in sorted(epoch_events):
             if offset < count:
-                anchor_epoch[offset:] = 0
+                anchor_epoch[offset:] = (anchor_epoch[offset] + 1) & 3 if reanchor else 0
         status = ((joined[:, 0].astype(np.int64) << 7) | (joined[:, 1].astype(np.int64) << 6)
                   | (anchor_epoch << 3) | ((gain_epoch & 1) << 2)
                   | (hold_any.astype(np.int64) << 1))

@@ -22,6 +22,8 @@ FAULT_EVENTS = {
     "outage_b": ("clk_lb", "link_b"),
     "reset_la": ("link_a",),
     "reset_lb": ("link_b",),
+    "unsent_a": ("link_a",),
+    "unsent_b": ("link_b",),
 }
 
 

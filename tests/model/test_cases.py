@@ -179,3 +179,94 @@ def test_flash_update_lines(tmp_path):
     assert reads[0] == (0x5005, zlib.crc32(image))
     assert [data for address, data in reads[1:]] == words
     assert writes[-1] == (0x5007, 0x5245424F) and fields[-1] == ["P", "5000", "00000002"]
+
+
+def read_lines(path):
+    """expected.hex as (index, words or None for a "- INDEX" line)."""
+    lines = []
+    for text in path.read_text().splitlines():
+        fields = text.split()
+        if fields[0] == "-":
+            lines.append((int(fields[1], 16) & 0xFFFFFF, None))
+        else:
+            words = [int(field, 16) for field in fields]
+            lines.append((((words[0] & 0xFF) << 16) | words[1], words))
+    return lines
+
+
+@pytest.mark.parametrize("step", [8, 16])
+def test_index_step_reanchors_at_the_join(tmp_path, step):
+    case = json.loads((CASES / f"late_a_earlier_{step}.json").read_text())
+    summary = generate(case, tmp_path)
+    first = int(case["first_index"], 0)
+    link_a = read_hex(tmp_path / "link_a.hex")
+    index, _, good = parse_element_frames(link_a[:, 1:])
+    sent = link_a[:, 0] == 1
+    lines = np.arange(case["frames"])
+    assert (sent == ((lines < 1600) | (lines > 1613))).all() and good.all()
+    assert (index == (first + lines + np.where(lines >= 1614, step, 0)) & 0xFFFFFFFF).all()
+    assert f"index a 1614 {step}" in (tmp_path / "timing.txt").read_text()
+
+    returned = (first + 1614 + step) & 0xFFFFFF
+    join = (returned + 47) & 0xFFFFFF
+    beams = case["beams"]
+    lines = read_lines(tmp_path / "expected.hex")
+    indices = [line_index for line_index, _ in lines]
+    optional = [line_index for line_index, words in lines if words is None]
+    assert optional == [(returned + n) & 0xFFFFFF for n in range((join - 18 - returned + 1) & 0xFFFFFF)]
+    assert not any(((line_index - join + 17) & 0xFFFFFF) < 17 for line_index in indices)
+    at_join = indices.index(join)
+    assert indices[at_join - 1] == (join - 18) & 0xFFFFFF
+    for line_index, words in lines:
+        if words is None:
+            continue
+        status = words[0] >> 8
+        after = ((line_index - join) & 0xFFFFFF) < 1 << 23
+        assert (status >> 3) & 3 == int(after)
+        assert crc16_words(np.array([words[:2 + 2 * beams]]))[0] == words[2 + 2 * beams]
+    assert summary["anchor_epoch"] == 0
+
+
+def test_index_step_needs_a_drop_before_it(tmp_path):
+    case = json.loads((CASES / "late_a_earlier_8.json").read_text())
+    case["unsent"] = {"a": [[1607, 1613]]}
+    with pytest.raises(ValueError, match="send nothing"):
+        generate(case, tmp_path)
+
+
+def test_both_links_step_and_join_at_the_reanchor(tmp_path):
+    case = json.loads((CASES / "both_earlier_6.json").read_text())
+    generate(case, tmp_path)
+    first = int(case["first_index"], 0)
+    join = (first + 1614 + 6 + 47) & 0xFFFFFF
+    lines = dict(read_lines(tmp_path / "expected.hex"))
+    assert lines[join][0] >> 8 == 0xCA and lines[(join - 18) & 0xFFFFFF] is None
+    host = (tmp_path / "host.txt").read_text().splitlines()
+    assert host[-4:] == ["R 1005 00000000", "R 1105 00000000", "R 0038 00000001", "R 0039 00000001"]
+
+
+def test_reset_delays_and_reads(tmp_path):
+    case = json.loads((CASES / "reset_dp_relock.json").read_text())
+    generate(case, tmp_path)
+    host = (tmp_path / "host.txt").read_text().splitlines()
+    assert [line for line in host if line.startswith("D ")] == ["D 00000000", "D 0000003d", "D 0000007a",
+                                                                  "D 000000b7"]
+    for number in range(1, 5):
+        position = host.index(f"R 0038 {number:08x}")
+        assert host[position - 3:position + 2] == [host[position - 3], "R 1005 00000000", "R 1105 00000000",
+                                                   f"R 0038 {number:08x}", f"R 0039 {number:08x}"]
+        assert host[position - 3].startswith("A ")
+    cut = json.loads((CASES / "reset_dp_cut.json").read_text())
+    generate(cut, tmp_path)
+    host = (tmp_path / "host.txt").read_text().splitlines()
+    assert [line for line in host if line.startswith("R 4002")] == [f"R 4002 {n:08x}" for n in (1, 2, 3)]
+
+
+def test_write_batch_lines(tmp_path):
+    case = json.loads((CASES / "write_results.json").read_text())
+    generate(case, tmp_path)
+    host = (tmp_path / "host.txt").read_text().splitlines()
+    start = host.index("R 1201 -")
+    batch = host[start + 1:start + 1 + len(case["write_batch"]["writes"])]
+    assert batch[:3] == ["M 1004 00000005", "M 1201 =", "M 1104 00000005"]
+    assert all(line.startswith("M ") for line in batch)

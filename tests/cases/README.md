@@ -31,7 +31,8 @@ fields separated by single spaces:
 | 2 to 31 | the 30 words of the element frame, 16 bits each, word 0 first |
 
 Line `j` (counted from 0) carries the frame of sample index `K + j`, where
-`K` is the index in the first sent line. A frame whose CRC word was
+`K` is the index in the first sent line, plus the step of every `index`
+line of `timing.txt` for that link at or before `j`. A frame whose CRC word was
 corrupted on purpose has it corrupted in the data already and carries the
 comment `# crc corrupted`. The link sends nothing after its last line.
 
@@ -44,6 +45,7 @@ Decimal numbers, one statement a line:
 | `start a PS`, `start b PS` | start of the first bit of line 0 of that link, in picoseconds from time zero of the run |
 | `drift a PS`, `drift b PS` | change of the frame period of that link in picoseconds per frame (may be negative or fractional) |
 | `outage a FIRST LAST`, `outage b FIRST LAST` | lines `FIRST` to `LAST` of that link (inclusive, counted from 0) are not sent, and the link clock stops with every lane low |
+| `index a LINE STEP`, `index b LINE STEP` | from line `LINE` on the link's frames carry indices `STEP` higher, as a link whose delay became `STEP` sample periods shorter |
 
 Line `j` of a link starts at `start + j (Ts + drift)` with
 Ts = 244,140.625 ps. Both links must have a `start` line.
@@ -63,7 +65,9 @@ previous one has been answered:
 | `L ADDRESS INDEX` | timed command that must be refused as late (bus status 2) |
 | `E ADDRESS INDEX` | timed command whose response is lost while the host port resets: the testbench discards the first response, stops the Ethernet oscillator so that `clk_eth` resets, sends the request again unchanged, expects `STALE_EPOCH`, learns the new epoch and reads `ADDRESS` back, which must return `INDEX` |
 | `H ADDRESS DATA` | write that resets the host port (`RESET` bit 5): its response, with request and bus status 0, or after the reset the `STALE_EPOCH` of a retry is taken, and the host then learns the new epoch, which must differ from the old |
+| `M ADDRESS DATA`, `M ADDRESS =` | consecutive `M` lines are one register batch of writes; every result must have status 0 and data 0, as an ordinary write's result does; `=` writes the data of the last `R` line |
 | `A INDEX` | no transaction; the host waits until frame `INDEX` starts at the pins of the later link |
+| `D NS` | no transaction; the host waits `NS` nanoseconds (hexadecimal) |
 | `U NS` | no transaction; the main PLL's `LOCK` is held low for `NS` nanoseconds with its outputs running |
 | `S BLOCK` | snapshot block read of block `BLOCK` (0 to 7f); the response must have request status 0 and 1,024 bytes of data equal to lines 8 `BLOCK` to 8 `BLOCK` + 7 of `snapshot.hex` |
 
@@ -115,8 +119,11 @@ for a case without `telemetry`.
 | `unsent` | inclusive ranges of lines of each link that are not sent (control bit 0), with the link clock running |
 | `gain_update` | list of `[input, I, Q]` gains (values, -4 to 4) staged after the commits and applied by one `GAIN_APPLY`, followed by a read of the first one's Q |
 | `late_start` | first sent line of a link that starts after the other has anchored the schedule alone; the lines before it are not sent |
-| `resets` | list of `{"domain", "line", "window", "gap"}`: at the start of line `line` the host writes the domain's bit of `RESET` (`dp`, `ctl`, `out`, `la` or `lb`) and then waits `window` lines; the `gap` lines from `line` on (default `window`) are written as `- INDEX`. For `eth` the host sends a `HOLD_SET` of the last beam, which must be held, as an `E` line instead, or with `"register": true` writes bit 5 as an `H` line |
+| `resets` | list of `{"domain", "line", "window", "gap"}`: at the start of line `line` the host writes the domain's bit of `RESET` (`dp`, `ctl`, `out`, `la` or `lb`) and then waits `window` lines; the `gap` lines from `line` on (default `window`) are written as `- INDEX`. With `delay_ns` the host waits that long (a `D` line) before the write, and `reads` lists addresses read after the window, checked against the model. For `eth` the host sends a `HOLD_SET` of the last beam, which must be held, as an `E` line instead, or with `"register": true` writes bit 5 as an `H` line |
 | `outages` | inclusive ranges of lines of each link during which the link clock stops (`outage` lines of `timing.txt`); the lines are not sent |
+| `index_steps` | `{"a" or "b": [[line, step]]}`: from that line on the link sends indices `step` higher (`index` lines of `timing.txt`); one step a case, on one link or the same on both, after an `unsent` range of at least 8 lines that ends just before it, with every beam in hold, no drift and no other fault |
+| `reads` | list of `{"line", "addresses"}`: an `A` line to the index of `line`, then a read of each address, checked against the model |
+| `write_batch` | `{"read", "writes"}`: a read of `read` that is not checked, then one batch of `M` lines with the `[address, data]` pairs of `writes`, data `"="` writing back the value read. The writes must leave every register as it was, because the model does not see them |
 | `outage_rejoin_gap` | lines after an outage written as `- INDEX`, during which the link is taken as not joined (100) |
 | `hold_clear_with_gain_apply` | every `HOLD_CLEAR` names the index of the `GAIN_APPLY` |
 | `late_commands` | list of `{"address"}`: a timed command to that register naming an index 1,000 samples before the host's estimate of the index in play, which must be refused as late |
@@ -236,9 +243,27 @@ against `flash.hex`, and fails when the page words are packed little-endian.
   record of `t`, which is then sent with `DATAPATH_LOST` and its datapath
   words zero, and later records count gain updates and re-anchors from the
   reset on.
+- A link with an index step drops after its `unsent` lines, relocks on the
+  first 8 lines from the step and joins at its index of the step line plus
+  47 (J). When the later link's arrival moves by more than 4 `clk_dp`
+  cycles the schedule re-anchors at J: the old schedule plays to J - 18,
+  no frame is sent for J - 17 to J - 1 (they have no line), and
+  `ANCHOR_EPOCH` steps from J. When both links step, link B, measured
+  first, re-anchors and link A joins at the same J. The frames from the
+  first stepped index to J - 18 are optional lines, because the testbench
+  times them against the new delay while the old schedule plays them.
+  Every beam is in hold, so skipping the gap's indices changes no output.
+- No join of a modelled case is refused, so `REFUSALS` of both links reads
+  0. `OUT_ERRORS` counts one frame with an inverted CRC for every `clk_dp`
+  reset, which holds when each reset comes while a frame is on the pins
+  (the testbench's `+dp_cut_frames`), and it is not modelled across a
+  `clk_out` reset or a lock loss.
 - The supervision model (`supervision.py`) takes every fault of the case
   as its events, in host order, and every condition as settled at a read:
   a lock loss of the main PLL counts `MAIN_LOCK`, a `clk_out` stop and a
   drop of each link, an outage a stop of the link's clock and a drop, a
   `RESET` of `clk_dp` a drop of each link, a `RESET` of `clk_la` or
-  `clk_lb` a drop of that link, and an `L` line a `LATE_COMMAND`.
+  `clk_lb` a drop of that link, and an `L` line a `LATE_COMMAND`. Before
+  the reads of a `reads` entry, every `unsent` range of 8 lines or more
+  since the previous entry counts a drop of its link, and an index step
+  that re-anchors counts a `REANCHOR`.
