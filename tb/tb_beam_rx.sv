@@ -57,11 +57,13 @@ module tb_beam_rx (
     int position;
     if (bits_since_start >= 0)
       bits_since_start++;
+    take_dp_resets();
 
     if (frame_bit && !previous_frame) begin
       if (bit_number >= 0) begin
         cut_bits = bit_number;
         cut_after_gap = previous_in_gap;
+        cut_by_next_frame();
       end
       bits_between = bits_since_start;
       bit_number = 0;
@@ -107,7 +109,7 @@ module tb_beam_rx (
           period = period - 64'sd16777216;
         while (period < -64'sd8388608)
           period = period + 64'sd16777216;
-        start = frame_start_ps(link, period);
+        start = frame_start_ps(link, stepped_period(link, period));
         if (start > latest)
           latest = start;
         reference_known = 1;
@@ -161,6 +163,8 @@ module tb_beam_rx (
     for (int word = 0; word < crc_word; word++)
       crc = crc16_word(crc, words[word]);
     index = {words[0][7:0], words[1]};
+    check_cut_frame(crc, index);
+    check_reanchor_gap(crc, index);
 
     // frames of optional lines, and a frame cut off next to them, follow a
     // reset and are exempt from the frame checks
@@ -252,6 +256,7 @@ module tb_beam_rx (
   endtask
 
   task automatic report();
+    report_resets_and_gaps();
     check(KIND_MISSING, expected_frames > 0 && expected_position == expected_frames,
           $sformatf("%0d of %0d expected lines passed in order",
                     expected_position < 0 ? 0 : expected_position, expected_frames));
@@ -263,6 +268,106 @@ module tb_beam_rx (
     if (latency_max >= latency_min)
       $display("beam link: latency %.1f to %.1f ps, %0d frames with PROVISIONAL not timed",
                latency_min, latency_max, latency_skipped);
+  endtask
+
+  // +dp_cut_frames: the frame on the pins when clk_dp is reset must be
+  // completed with zero words and the inverted CRC of the words sent. A
+  // reset counts when it comes while word 0 to word CRC - 16 is on the pins,
+  // so that the reset reaches the framer before the CRC word whatever its
+  // path; words from 12 after the one on the pins must be zero. Every reset
+  // of the run must count, or the run does not reach the case.
+  localparam int CUT_MARGIN_WORDS = 16;
+  localparam int ZERO_FROM_WORDS = 12;
+  bit cut_check = 1'b0;
+  int dp_resets_taken = 0;
+  int cut_pending_word = -1;
+  int cut_frames_checked = 0;
+  int cut_misses = 0;
+
+  // +reanchor_gap: the first frame of every new ANCHOR_EPOCH carries the
+  // index 18 after the last frame of the old one
+  bit          gap_check = 1'b0;
+  bit          epoch_known = 1'b0;
+  logic [1:0]  last_epoch = 2'b00;
+  logic [23:0] last_epoch_index = 24'h0;
+  int          epoch_changes = 0;
+
+  initial begin
+    cut_check = $test$plusargs("dp_cut_frames");
+    gap_check = $test$plusargs("reanchor_gap");
+  end
+
+  task automatic take_dp_resets();
+    int word;
+    while (cut_check && dp_resets_taken < dp_resets) begin
+      word = bit_number < 0 ? -1 : bit_number / 4;
+      dp_resets_taken++;
+      if (cut_pending_word >= 0) begin
+        fail(KIND_CUT_FRAME, "a second clk_dp reset before the frame cut by the first one ended");
+      end else if (word >= 0 && word <= 2 * beams + 2 - CUT_MARGIN_WORDS) begin
+        cut_pending_word = word;
+      end else begin
+        cut_misses++;
+        $display("%0t ps: clk_dp reset %0d with word %0d of a frame on the pins, outside words 0 to %0d",
+                 $time, dp_resets_taken, word, 2 * beams + 2 - CUT_MARGIN_WORDS);
+      end
+    end
+  endtask
+
+  task automatic cut_by_next_frame();
+    if (cut_pending_word >= 0)
+      fail(KIND_CUT_FRAME, $sformatf("frame on the pins at the clk_dp reset cut off after %0d bits", bit_number));
+    cut_pending_word = -1;
+  endtask
+
+  task automatic check_cut_frame(input logic [15:0] crc, input logic [23:0] index);
+    int    crc_word;
+    string nonzero;
+    string lane;
+    if (cut_pending_word < 0)
+      return;
+    crc_word = 2 + 2 * beams;
+    nonzero = "";
+    for (int word = cut_pending_word + ZERO_FROM_WORDS; word < crc_word; word++)
+      if (words[word] !== 16'h0)
+        nonzero = {nonzero, $sformatf(" %0d", word)};
+    if (nonzero == "")
+      nonzero = " none";
+    lane = "";
+    if (lane_error)
+      lane = "; frame lane wrong";
+    check(KIND_CUT_FRAME, words[crc_word] === ~crc && nonzero == " none" && !lane_error,
+          $sformatf("index %06x, on the pins at word %0d at the clk_dp reset: CRC word %04x, the inverted CRC of the words sent is %04x; words not zero:%s%s",
+                    index, cut_pending_word, words[crc_word], ~crc, nonzero, lane));
+    $display("%0t ps: frame %06x on the pins at word %0d at the clk_dp reset, CRC word %04x (CRC of the words sent %04x)",
+             $time, index, cut_pending_word, words[crc_word], crc);
+    cut_frames_checked++;
+    cut_pending_word = -1;
+  endtask
+
+  task automatic check_reanchor_gap(input logic [15:0] crc, input logic [23:0] index);
+    if (!gap_check || crc !== words[2 + 2 * beams])
+      return;
+    if (epoch_known && words[0][12:11] != last_epoch) begin
+      epoch_changes++;
+      $display("%0t ps: ANCHOR_EPOCH %0d after index %06x, first frame %06x", $time, words[0][12:11],
+               last_epoch_index, index);
+      check(KIND_REANCHOR_GAP, index == last_epoch_index + 24'd18,
+            $sformatf("the first frame of ANCHOR_EPOCH %0d carries index %06x, %0d after the last frame %06x of the old schedule, 18 expected",
+                      words[0][12:11], index, index - last_epoch_index, last_epoch_index));
+    end
+    epoch_known = 1'b1;
+    last_epoch = words[0][12:11];
+    last_epoch_index = index;
+  endtask
+
+  task automatic report_resets_and_gaps();
+    if (cut_check)
+      check(KIND_CUT_FRAME, dp_resets_taken > 0 && cut_misses == 0 && cut_frames_checked == dp_resets_taken,
+            $sformatf("%0d clk_dp resets, %0d outside a frame's words 0 to CRC - %0d, %0d cut frames checked: the run does not reach the case",
+                      dp_resets_taken, cut_misses, CUT_MARGIN_WORDS, cut_frames_checked));
+    if (gap_check)
+      check(KIND_REANCHOR_GAP, epoch_changes > 0, "no change of ANCHOR_EPOCH at the pins: the run does not reach the case");
   endtask
 
 endmodule

@@ -494,6 +494,7 @@ module tb_host (
           period = period - 64'sd4294967296;
         while (period < -64'sd2147483648)
           period = period + 64'sd4294967296;
+        period = stepped_period(link, period);
         if (frame_start_ps(link, period) > latest)
           latest = frame_start_ps(link, period);
       end
@@ -639,6 +640,48 @@ module tb_host (
     sequence_number++;
   endtask
 
+  // M lines: consecutive ones are one register batch of writes, whose
+  // results must each carry status 0, the operation and address sent and
+  // data 0, as an ordinary write's result does. A line with = writes the data
+  // of the last R line.
+  logic [31:0] last_read_data = 32'h0;
+
+  task automatic write_batch(inout int n, output bit answered);
+    int          count;
+    logic [31:0] data;
+    logic [7:0]  status;
+    logic [15:0] address;
+    count = 0;
+    while (n + count < host_count && host_kind[n + count] == "M" && count < 64) begin
+      data = host_check[n + count] ? host_data[n + count] : last_read_data;
+      payload_bytes[20 + 8 * count] = 8'h01;
+      payload_bytes[21 + 8 * count] = 8'h00;
+      {payload_bytes[22 + 8 * count], payload_bytes[23 + 8 * count]} = host_address[n + count][15:0];
+      {payload_bytes[24 + 8 * count], payload_bytes[25 + 8 * count], payload_bytes[26 + 8 * count],
+       payload_bytes[27 + 8 * count]} = data;
+      count++;
+    end
+    request(8'h01, 16'(count), 16'h0, answered);
+    if (!answered)
+      return;
+    check(KIND_HOST, response_status == 8'd0 && {response[12], response[13]} == 16'(count)
+                     && response_length >= 20 + 8 * count,
+          $sformatf("host.txt lines %0d to %0d: request status %0d with %0d results, %0d sent", n + 1, n + count,
+                    response_status, {response[12], response[13]}, count));
+    if (response_length >= 20 + 8 * count)
+      for (int op = 0; op < count; op++) begin
+        status = response[21 + 8 * op];
+        address = {response[22 + 8 * op], response[23 + 8 * op]};
+        data = response32(24 + 8 * op);
+        check(KIND_WRITE_RESULT, response[20 + 8 * op] == 8'h01 && status == 8'd0
+                                 && address == host_address[n + op][15:0] && data == 32'h0,
+              $sformatf("host.txt line %0d: write of %04x in a batch: result %02x, status %0d, address %04x, data %08x; status 0 with data 00000000 expected",
+                        n + op + 1, host_address[n + op][15:0], response[20 + 8 * op], status, address, data));
+      end
+    sequence_number++;
+    n = n + count - 1;
+  endtask
+
   task automatic run_transactions();
     real deadline;
     bit answered;
@@ -708,6 +751,16 @@ module tb_host (
           return;
         continue;
       end
+      if (host_kind[n] == "D") begin
+        #(real'(host_data[n]) * 1000.0);
+        continue;
+      end
+      if (host_kind[n] == "M") begin
+        write_batch(n, answered);
+        if (!answered)
+          return;
+        continue;
+      end
       operation = host_kind[n] == "R" ? 8'h00 : 8'h01;
       payload_bytes[20] = operation;
       payload_bytes[21] = 8'h00;
@@ -724,6 +777,8 @@ module tb_host (
             $sformatf("host.txt line %0d: %s %04x: bus status %0d", n + 1, host_kind[n] == "R" ? "read" :
                       host_kind[n] == "T" ? "timed command" : host_kind[n] == "L" ? "late timed command" : "write",
                       host_address[n][15:0], response[21]));
+      if (host_kind[n] == "R")
+        last_read_data = response32(24);
       if (host_kind[n] == "R" && host_check[n])
         check(KIND_HOST, response32(24) == host_data[n],
               $sformatf("host.txt line %0d: read %04x gave %08x, %08x expected", n + 1,

@@ -30,8 +30,12 @@ package tb_pkg;
   localparam int KIND_FIRST = 13;
   localparam int KIND_TELEMETRY = 14;
   localparam int KIND_LOCK = 15;
-  localparam int KINDS = 17;
+  localparam int KINDS = 60;
   localparam int KIND_FLASH = 16;
+  localparam int KIND_WRITE_RESULT = 50;
+  localparam int KIND_CUT_FRAME = 51;
+  localparam int KIND_REANCHOR_GAP = 52;
+  localparam int KIND_RELOCK = 53;
 
   int passed = 0;
   int failed = 0;
@@ -56,6 +60,10 @@ package tb_pkg;
       KIND_TELEMETRY: return "telemetry records";
       KIND_LOCK: return "link lock time";
       KIND_FLASH: return "flash";
+      KIND_WRITE_RESULT: return "write result";
+      KIND_CUT_FRAME: return "frame cut by clk_dp reset";
+      KIND_REANCHOR_GAP: return "re-anchor gap";
+      KIND_RELOCK: return "relock after clk_dp reset";
       default: return "primitive models";
     endcase
   endfunction
@@ -261,6 +269,10 @@ package tb_pkg;
   int          outage_count [0:1];
   longint      link_index_offset [0:1];
   bit          link_offset_known [0:1];
+  localparam int MAX_STEPS = 4;
+  int          step_line [0:1][0:MAX_STEPS-1];
+  int          step_amount [0:1][0:MAX_STEPS-1];
+  int          step_count [0:1];
 
   logic [15:0] expected_word [0:MAX_FRAMES-1][0:29];
   bit          expected_optional [0:MAX_FRAMES-1];
@@ -367,7 +379,7 @@ package tb_pkg;
       if (link_sent[link][link_frames[link]]) begin
         // the index wraps at 2^32, so the offset is kept modulo 2^32
         offset = (longint'({link_word[link][link_frames[link]][0], link_word[link][link_frames[link]][1]})
-                  - link_frames[link]) & 64'hFFFFFFFF;
+                  - link_frames[link] - line_step(link, link_frames[link])) & 64'hFFFFFFFF;
         if (!link_offset_known[link]) begin
           link_index_offset[link] = offset;
           link_offset_known[link] = 1;
@@ -461,6 +473,7 @@ package tb_pkg;
       link_start_ps[i] = 0.0;
       link_drift_ps[i] = 0.0;
       outage_count[i] = 0;
+      step_count[i] = 0;
     end
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -496,6 +509,17 @@ package tb_pkg;
           outage_last[link][outage_count[link]] = last;
           outage_count[link]++;
         end
+      end else if (tokens[0] == "index" && count == 4 && parse_int(tokens[2])) begin
+        first = int_value;
+        last = parse_int(tokens[3]) ? int_value : -1;
+        if (first < 0 || last <= 0 || step_count[link] >= MAX_STEPS
+            || (step_count[link] > 0 && first <= step_line[link][step_count[link] - 1]))
+          fail(KIND_SETUP, $sformatf("%s line %0d: bad index step", path, line_number));
+        else begin
+          step_line[link][step_count[link]] = first;
+          step_amount[link][step_count[link]] = last;
+          step_count[link]++;
+        end
       end else begin
         fail(KIND_SETUP, $sformatf("%s line %0d: unparsed line", path, line_number));
       end
@@ -528,10 +552,13 @@ package tb_pkg;
       count = split(text);
       if (count == 0)
         continue;
-      if (count == 2 && (tokens[0] == "A" || tokens[0] == "U" || tokens[0] == "S") && parse_hex(tokens[1])) begin
+      if (count == 2 && (tokens[0] == "A" || tokens[0] == "U" || tokens[0] == "S" || tokens[0] == "D")
+          && parse_hex(tokens[1])) begin
         tokens[2] = tokens[1];
         tokens[1] = "0";
-      end else if (count != 3 || !(tokens[0] == "W" || tokens[0] == "T" || tokens[0] == "R"
+      end else if (count == 3 && tokens[0] == "M" && tokens[2] == "=" && parse_hex(tokens[1])) begin
+        tokens[2] = "-";
+      end else if (count != 3 || !(tokens[0] == "W" || tokens[0] == "T" || tokens[0] == "R" || tokens[0] == "M"
                                    || tokens[0] == "L" || tokens[0] == "E" || tokens[0] == "H" || tokens[0] == "P")
           || !parse_hex(tokens[1]) || !(tokens[2] == "-" || parse_hex(tokens[2]))) begin
         fail(KIND_SETUP, $sformatf("%s line %0d: unparsed line", path, line_number));
@@ -636,9 +663,9 @@ package tb_pkg;
 
   task automatic load_case(input string directory);
     case_dir = directory;
+    read_timing({directory, "/timing.txt"});
     read_link(0, {directory, "/link_a.hex"});
     read_link(1, {directory, "/link_b.hex"});
-    read_timing({directory, "/timing.txt"});
     read_host({directory, "/host.txt"});
     for (int n = 0; n < host_count; n++)
       if (host_kind[n] == "S") begin
@@ -649,5 +676,32 @@ package tb_pkg;
     read_telemetry({directory, "/telemetry.txt"});
     case_loaded = 1;
   endtask
+
+  // index steps: from line step_line on, a link sends indices step_amount
+  // higher, as a link whose delay became shorter
+
+  function automatic int line_step(input int link, input longint line);
+    int step;
+    step = 0;
+    for (int n = 0; n < step_count[link]; n++)
+      if (line >= step_line[link][n])
+        step += step_amount[link][n];
+    return step;
+  endfunction
+
+  // period that sends the index at unstepped period PERIOD; an index skipped
+  // by a step keeps the period it had before
+  function automatic longint stepped_period(input int link, input longint period);
+    for (int n = 0; n < step_count[link]; n++)
+      if (period - step_amount[link][n] >= step_line[link][n])
+        period -= step_amount[link][n];
+    return period;
+  endfunction
+
+  // clk_dp resets seen inside the image, for the checks of the frame they cut
+  // and of the relock that follows
+  localparam int MAX_DP_RESETS = 16;
+  int  dp_resets = 0;
+  real dp_reset_ps [0:MAX_DP_RESETS-1];
 
 endpackage

@@ -157,3 +157,22 @@ bind wairoa_top tb_first_access first_access (
   .host_read_data(host_read_data),
   .bus_timeouts(bus_timeouts)
 );
+
+// clk_dp resets after the power-up reset, for +dp_cut_frames and
+// +relock_order
+module tb_dp_reset_probe (
+  input rst_dp
+);
+  import tb_pkg::*;
+
+  always @(posedge rst_dp)
+    if ($realtime > tb_top.reset_release_ns * 1000.0 + 50.0e6 && dp_resets < MAX_DP_RESETS) begin
+      dp_reset_ps[dp_resets] = $realtime;
+      dp_resets++;
+      $display("%0t ps: clk_dp reset %0d", $time, dp_resets);
+    end
+endmodule
+
+bind wairoa_top tb_dp_reset_probe dp_reset_probe (
+  .rst_dp(rst_dp_sync)
+);

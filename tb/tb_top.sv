@@ -298,10 +298,57 @@ module tb_top;
     end
   endtask
 
+  // +relock_order: both links relock after every clk_dp reset, and a reset
+  // reaches the case when the link that locks second has a join index less
+  // than two after the first one's. The lock runs end on the frames at the
+  // LED rises less one common delay, so the join indices differ by the frame
+  // distance at the two rises (cases without drift or index steps).
+  real relock_ps [0:MAX_DP_RESETS-1][0:1];
+
+  always @(posedge led[1])
+    note_relock(0);
+
+  always @(posedge led[2])
+    note_relock(1);
+
+  task automatic note_relock(input int link);
+    if (dp_resets > 0 && relock_ps[dp_resets - 1][link] == 0.0)
+      relock_ps[dp_resets - 1][link] = $realtime;
+  endtask
+
+  task automatic check_relock_order();
+    int     first;
+    int     reached;
+    longint distance;
+    real    frames;
+    if (!$test$plusargs("relock_order"))
+      return;
+    reached = 0;
+    for (int n = 0; n < dp_resets; n++) begin
+      if (relock_ps[n][0] == 0.0 || relock_ps[n][1] == 0.0) begin
+        fail(KIND_RELOCK, $sformatf("clk_dp reset %0d: link %s not LOCKED again at its LED", n + 1,
+                                    relock_ps[n][0] == 0.0 ? "A" : "B"));
+        continue;
+      end
+      first = relock_ps[n][1] < relock_ps[n][0];
+      frames = ((relock_ps[n][!first] - relock_ps[n][first]) - (link_start_ps[!first] - link_start_ps[first])) / SAMPLE_PS;
+      distance = longint'(frames) + (link_index_offset[!first] - link_index_offset[first]);
+      $display("clk_dp reset %0d: link %s LOCKED %.1f ns before link %s, whose join index is %0d later (%.2f)",
+               n + 1, first ? "B" : "A", (relock_ps[n][!first] - relock_ps[n][first]) / 1000.0,
+               first ? "A" : "B", distance, frames);
+      if (distance <= 1)
+        reached++;
+    end
+    check(KIND_RELOCK, reached > 0,
+          $sformatf("in none of %0d clk_dp resets was the second link's join index less than two after the first's: the run does not reach the case",
+                    dp_resets));
+  endtask
+
   task automatic end_run();
     beam_rx.report();
     host.telemetry_report();
     check_lock_time();
+    check_relock_order();
     check(KIND_UNKNOWN, unknown_seen == 0, "");
     $display("flash: %0d selects, %0d erases, %0d programs, %0d reads, %0d busy status bytes, %0d cut frames, %0d reboot pulses",
              flash.selects, flash.erases, flash.programs, flash.reads, flash.busy_polls, flash.cut_frames, reboot_pulses);

@@ -55,8 +55,8 @@ that does not parse is a failed check.
 | File | Line |
 |---|---|
 | `link_a.hex`, `link_b.hex` | one per sample period: control word (bit 0 set when the frame is sent), then 30 hex words |
-| `timing.txt` | `start a|b PS`, `drift a|b PS_PER_FRAME`, `outage a|b FIRST LAST` |
-| `host.txt` | `W ADDRESS DATA`, `T ADDRESS INDEX`, `R ADDRESS EXPECTED`, `R ADDRESS -`, `L ADDRESS INDEX`, `E ADDRESS INDEX`, `H ADDRESS DATA`, `P ADDRESS EXPECTED`, `A INDEX`, `S BLOCK` or `U NS` |
+| `timing.txt` | `start a|b PS`, `drift a|b PS_PER_FRAME`, `outage a|b FIRST LAST`, `index a|b LINE STEP` |
+| `host.txt` | `W ADDRESS DATA`, `T ADDRESS INDEX`, `R ADDRESS EXPECTED`, `R ADDRESS -`, `L ADDRESS INDEX`, `E ADDRESS INDEX`, `H ADDRESS DATA`, `P ADDRESS EXPECTED`, `M ADDRESS DATA`, `M ADDRESS =`, `A INDEX`, `S BLOCK`, `D NS` or `U NS` |
 | `snapshot.hex` | read only when `host.txt` has an `S` line: 1,024 lines of 32 words {I, Q} |
 | `expected.hex` | one per expected beam frame, 30 hex words, or `- INDEX` for a frame that may be missing and is not compared |
 | `telemetry.txt` | one per expected telemetry record: the record number, then every word of the payload in hex or `-` where it is not compared; empty when no telemetry is expected |
@@ -64,7 +64,10 @@ that does not parse is a failed check.
 
 Line `j` of a link file starts at `start + j (Ts + drift)` picoseconds. Its
 sample index must be the index of the link's first sent line plus the
-line distance. An unsent line keeps the clock running with the frame lane
+line distance, plus the `STEP` of every `index` statement of the link whose
+`LINE` is at or before `j`. A step stands for a delay that became `STEP`
+sample periods shorter, and the indices it skips keep the start times of
+their lines before the step. An unsent line keeps the clock running with the frame lane
 low. An outage window (periods `FIRST` to `LAST` inclusive) stops the clock
 and holds every lane low. The clock runs from time zero, so the image sees
 clock edges before frame 0.
@@ -85,6 +88,10 @@ clock edges before frame 0.
 | snapshot blocks | for an `S` line, request status 0, 1,024 bytes of data and every one of its 256 words equal to `snapshot.hex`; the message names the first wrong offset and input |
 | no unknown outputs | no X or Z on the beam clock and frame lane, RGMII transmit clock and `TX_CTL`, MDC, `phy_reset_n`, `flash_cs_n` and the LEDs after reset, on the RGMII data while `TX_CTL` is high, and on the beam lanes from the first expected frame on, because the engine banks hold no known content before their first commit (meaningful in Icarus only) |
 | watchdog | the run ends before `+timeout_ns`, by default 200 µs after the last link frame |
+| write result | every result of a batch of `M` lines has the operation byte and address sent, status 0 and data 0 |
+| frame cut by clk_dp reset | with `+dp_cut_frames` only, see Directed scenario hooks |
+| re-anchor gap | with `+reanchor_gap` only, see Directed scenario hooks |
+| relock after clk_dp reset | with `+relock_order` only, see Directed scenario hooks |
 | toggle capture window | with `+toggle_window` only, see Directed scenario hooks |
 | first-cycle access | with `+first_access` only, see Directed scenario hooks |
 | link lock time | with `+lock_within_frames` only, see Directed scenario hooks |
@@ -121,6 +128,10 @@ request of its own, until the data equal the line's, and fails after 2,000
 reads.
 An `S` line sends a snapshot block read (`KIND` 2) with the block number in
 `PARAMETER`.
+A `D` line waits `NS` nanoseconds (hexadecimal), so that a write after an
+`A` line lands at another phase of the frames.
+Consecutive `M` lines are sent as one register batch of writes, at most 64.
+An `M` line with `=` writes the data of the last `R` line.
 
 | Plusarg | Default | Meaning |
 |---|---|---|
@@ -234,6 +245,9 @@ RTL of commit 12b618a.
 | `+pll_lock_cycles=N`, `+reset_release_ns=T`, `+x_check_from_ns=T`, `+timeout_ns=T` | settling and run limits |
 | `+reboot_pulses=N` | reboot pulses that the run must see at `config_program_n` |
 | `+latency_ps=P`, `+latency_tolerance_ps=P` | latency target and base tolerance |
+| `+dp_cut_frames` | the frame on the pins at every `clk_dp` reset is completed with zero words and the inverted CRC |
+| `+reanchor_gap` | every new `ANCHOR_EPOCH` at the pins starts 18 indices after the last frame of the old one |
+| `+relock_order` | at least one `clk_dp` reset leaves the second link to lock with a join index less than two after the first one's |
 
 Link drop and rejoin are given by outage windows in `timing.txt`, and links
 0, 1, 10 or 16 samples apart by the start delays.
@@ -271,6 +285,29 @@ that cycle is not taken, so the run fails if the read reaches the decoder
 within the next 2,000 `clk_ctl` cycles or a bus time-out is counted. The
 case makes the reset with an `E` line, whose retry comes 20 µs after the
 oscillator restarts, and reads no `BUS_TIMEOUTS` itself.
+
+With `+dp_cut_frames`, `tb_probes.sv` takes the time of every `clk_dp`
+reset from the domain's reset synchronizer. A reset counts when word 0 to
+word CRC - 16 of a frame is on the pins then, so that it reaches the framer
+before the CRC word on any path of up to 12 words. That frame must be complete, its words from
+12 after the one on the pins to the CRC word zero and its CRC word the
+inverted CRC of the words sent. The run fails unless every `clk_dp` reset
+counts, and cases place them with `D` lines. `OUT_ERRORS` is then read
+against the model's one frame per reset.
+
+With `+reanchor_gap` the run fails at every change of `ANCHOR_EPOCH` in a
+frame with a good CRC whose index is not 18 after the last frame of the
+old epoch (J - 18 to J), and when no change is seen.
+
+With `+relock_order` the rises of `led[1]` and `led[2]` after each
+`clk_dp` reset give the order in which the links lock. Both LEDs follow the
+lock by the same path, so the join indices of the two links differ by the
+distance between their frames at the two rises. The case to reach is a
+second link whose join index is less than two after the first one's, so
+that its request is decided once the first link's schedule has started, and
+the run fails unless at least one reset gives it. The case places four
+resets a quarter sample period apart with `D` lines. Drift and index steps
+are not allowed for.
 
 A link that trains after configuration locks about 146 frame periods after
 its first marker (one sweep of 138 frames, then `LOCK_FRAMES`), and one that
