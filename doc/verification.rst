@@ -505,7 +505,9 @@ element links.
 runs the scenarios of ``tests/top/short.txt`` or ``tests/top/full.txt``
 and ends with one summed line ``N passed, N failed``. Scenarios listed in
 ``tests/top/known_misses.txt`` are run and reported apart, and a run that
-counts no check outside them fails. The list has no known miss.
+counts no check outside them fails. The scenarios listed there, the last
+rows of the table below, fail on the present RTL with the fault that each
+was written for.
 
 .. list-table:: Short list, ``make test-top``
    :header-rows: 1
@@ -606,6 +608,18 @@ counts no check outside them fails. The list has no known miss.
        blocks read over RGMII and compared word for word with the model,
        then seeds for beam 5 fitted by ``host/wairoa_host`` to that
        snapshot and committed at a stated index (``+host_poll_ns=1000``)
+   * - ``late_a_earlier_8``, ``late_a_earlier_12``, ``late_a_earlier_16``
+     - link A, 16 samples later than link B, sends nothing for 14 periods
+       and returns with its delay 8, 12 or 16 samples shorter (16 at 13
+       beams), so the schedule re-anchors earlier at A's join index J.
+       Frames up to J - 18 and from J on are compared and none is expected
+       in between, and at the pins the new ``ANCHOR_EPOCH`` starts 18
+       indices after the old one (``+reanchor_gap``)
+   * - ``both_earlier_6``
+     - both links send nothing for the same 14 periods and return 6
+       samples earlier. Link B's request re-anchors, and link A's waits
+       for the new schedule. Both must be joined from J, and ``REFUSALS``
+       of both links and their ``LINK_DROP`` counts are read
 
 The full list holds one scenario, ``convergence``: all 32 elements and 12
 beams at full rate over 200 pilot symbols, every beam steered, committed
