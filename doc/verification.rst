@@ -620,6 +620,18 @@ was written for.
        samples earlier. Link B's request re-anchors, and link A's waits
        for the new schedule. Both must be joined from J, and ``REFUSALS``
        of both links and their ``LINK_DROP`` counts are read
+   * - ``reset_dp_cut``
+     - three ``clk_dp`` resets placed by ``D`` lines while word 2 to 7 of
+       a beam frame is on the pins. That frame must be completed with zero
+       words and the inverted CRC (``+dp_cut_frames``), and ``OUT_ERRORS``
+       must read 1, 2 and 3
+   * - ``reset_dp_relock``
+     - four ``clk_dp`` resets with the skew known, each a quarter sample
+       period later against the frames, so that either link relocks
+       first. Both links must be joined within 66 lines of each reset, with
+       ``REFUSALS`` 0 on both and one ``LINK_DROP`` of each per reset, and
+       at least one reset must leave the second link with a join index
+       less than two after the first one's (``+relock_order``)
 
 The full list holds one scenario, ``convergence``: all 32 elements and 12
 beams at full rate over 200 pilot symbols, every beam steered, committed
