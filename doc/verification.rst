@@ -632,6 +632,16 @@ was written for.
        ``REFUSALS`` 0 on both and one ``LINK_DROP`` of each per reset, and
        at least one reset must leave the second link with a join index
        less than two after the first one's (``+relock_order``)
+   * - ``reset_ctl_alarms``
+     - a ``clk_ctl`` reset with both links locked and joined at 13 beams,
+       after which ``ALARM`` and the ``LINK_DROP`` counters must read zero
+   * - ``write_results``
+     - one register batch of writes that change nothing (``JOINS``,
+       ``SKEW`` with its own value, the status registers of the links,
+       the timebase, the snapshot buffer, the output link, the control
+       block and the host port, staging registers of the calibration,
+       flash and adaptation units), each of whose results must carry
+       status 0 and data 0
 
 The full list holds one scenario, ``convergence``: all 32 elements and 12
 beams at full rate over 200 pilot symbols, every beam steered, committed
