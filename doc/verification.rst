@@ -522,7 +522,9 @@ element links.
 runs the scenarios of ``tests/top/short.txt`` or ``tests/top/full.txt``
 and ends with one summed line ``N passed, N failed``. Scenarios listed in
 ``tests/top/known_misses.txt`` are run and reported apart, and a run that
-counts no check outside them fails. The list has no known miss.
+counts no check outside them fails. The scenarios listed there, the last
+rows of the table below, fail on the present RTL with the fault that each
+was written for.
 
 .. list-table:: Short list, ``make test-top``
    :header-rows: 1
@@ -623,6 +625,40 @@ counts no check outside them fails. The list has no known miss.
        blocks read over RGMII and compared word for word with the model,
        then seeds for beam 5 fitted by ``host/wairoa_host`` to that
        snapshot and committed at a stated index (``+host_poll_ns=1000``)
+   * - ``late_a_earlier_8``, ``late_a_earlier_12``, ``late_a_earlier_16``
+     - link A, 16 samples later than link B, sends nothing for 14 periods
+       and returns with its delay 8, 12 or 16 samples shorter (16 at 13
+       beams), so the schedule re-anchors earlier at A's join index J.
+       Frames up to J - 18 and from J on are compared and none is expected
+       in between, and at the pins the new ``ANCHOR_EPOCH`` starts 18
+       indices after the old one (``+reanchor_gap``)
+   * - ``both_earlier_6``
+     - both links send nothing for the same 14 periods and return 6
+       samples earlier. Link B's request re-anchors, and link A's waits
+       for the new schedule. Both must be joined from J, and ``REFUSALS``
+       of both links and their ``LINK_DROP`` counts are read
+   * - ``reset_dp_cut``
+     - three ``clk_dp`` resets placed by ``D`` lines while word 2 to 7 of
+       a beam frame is on the pins. That frame must be completed with zero
+       words and the inverted CRC (``+dp_cut_frames``), and ``OUT_ERRORS``
+       must read 1, 2 and 3
+   * - ``reset_dp_relock``
+     - four ``clk_dp`` resets with the skew known, each a quarter sample
+       period later against the frames, so that either link relocks
+       first. Both links must be joined within 66 lines of each reset, with
+       ``REFUSALS`` 0 on both and one ``LINK_DROP`` of each per reset, and
+       at least one reset must leave the second link with a join index
+       less than two after the first one's (``+relock_order``)
+   * - ``reset_ctl_alarms``
+     - a ``clk_ctl`` reset with both links locked and joined at 13 beams,
+       after which ``ALARM`` and the ``LINK_DROP`` counters must read zero
+   * - ``write_results``
+     - one register batch of writes that change nothing (``JOINS``,
+       ``SKEW`` with its own value, the status registers of the links,
+       the timebase, the snapshot buffer, the output link, the control
+       block and the host port, staging registers of the calibration,
+       flash and adaptation units), each of whose results must carry
+       status 0 and data 0
 
 The full list holds one scenario, ``convergence``: all 32 elements and 12
 beams at full rate over 200 pilot symbols, every beam steered, committed
