@@ -505,7 +505,9 @@ element links.
 runs the scenarios of ``tests/top/short.txt`` or ``tests/top/full.txt``
 and ends with one summed line ``N passed, N failed``. Scenarios listed in
 ``tests/top/known_misses.txt`` are run and reported apart, and a run that
-counts no check outside them fails. The list has no known miss.
+counts no check outside them fails. The list holds ``timed_phase_gain``,
+``timed_phase_gain_13``, ``timed_phase_tone`` and ``timed_phase_hold``,
+which fail on the present RTL as the table of known misses below shows.
 
 .. list-table:: Short list, ``make test-top``
    :header-rows: 1
@@ -606,6 +608,24 @@ counts no check outside them fails. The list has no known miss.
        blocks read over RGMII and compared word for word with the model,
        then seeds for beam 5 fitted by ``host/wairoa_host`` to that
        snapshot and committed at a stated index (``+host_poll_ns=1000``)
+   * - ``timed_phase_gain``, ``timed_phase_gain_13``
+     - ``GAIN_APPLY`` naming the sample after the one in which it reaches
+       the check, put on the register bus by ``tb_sweep.sv`` in each of 13
+       successive ``clk_ctl`` cycles after pair 0, the latest arrival first,
+       with the gains toggled between 0 and 1.0: ``GAIN_EPOCH`` and the
+       gains of frame n at the pins, ``GAIN_STATUS`` and ``GAIN_APPLIED``
+       after sample n, and a later ``GAIN_APPLY`` and ``TONE_START``
+       accepted. The 13-beam case starts both links half a ``clk_dp``
+       cycle later, so its pair 0 falls on the other ``clk_ctl`` edge and
+       the two cases place the check in every ``clk_dp`` cycle of the
+       period
+   * - ``timed_phase_tone``
+     - ``TONE_START`` with L = 256 in the same way, at 12 offsets: the
+       counts of both whole links must be L and every input updated
+   * - ``timed_phase_hold``
+     - ``HOLD_SET`` and ``HOLD_CLEAR`` of one beam in the same way while
+       every other beam is out of hold: ``HOLD_ANY`` of frames h - 1, h and
+       h + 1 at the pins
 
 The full list holds one scenario, ``convergence``: all 32 elements and 12
 beams at full rate over 200 pilot symbols, every beam steered, committed
@@ -683,6 +703,40 @@ and adapting (``tests/cases/full_convergence.json``).
      - 06b6fcd
      - 105,045 beam frames compared, 596,731 passed, 0 failed, latency
        1,453.7 ns, 473 s (``runs/full_sim``)
+
+.. list-table:: Known misses on the RTL of 5da2fab
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Scenario
+     - Checks, run time
+     - Failures
+   * - ``timed_phase_gain``
+     - 8,825 passed, 15 failed, 17 s
+     - at offset 0, checked last in its sample, ``GAIN_APPLY n = 1ce4061c
+       accepted ... with now = 1ce4061b: GAIN_EPOCH 0 0 1 and unity, unity,
+       zero gains in frames n - 1, n, n + 1``, the same at offset 12; at
+       offset 11 ``GAIN_STATUS 1 after sample n = 1ce4064e``, and every
+       later apply answered with status 1
+   * - ``timed_phase_gain_13``
+     - 8,690 passed, 15 failed, 19 s
+     - pair 0 on the other ``clk_ctl`` edge: offsets 0, 12 and 11 take
+       effect at n + 1, offset 10 leaves ``GAIN_STATUS`` at 1, and every
+       later apply is answered with status 1
+   * - ``timed_phase_tone``
+     - 50,653 passed, 5 failed, 93 s
+     - offset 7 (checked last in its sample) accepted with now = n - 1:
+       ``TONE_COUNT_A 255, 256 expected``, the same for
+       ``TONE_COUNT_B``, ``TONE_UPDATED 00000000``, ``TONE_STATUS``
+       ``NO_TONE`` and ``TONE_PARTIAL`` counting the window; the other 11
+       offsets pass
+   * - ``timed_phase_hold``
+     - 29,068 passed, 2 failed, 52 s
+     - offset 6: ``HOLD_SET`` with ``HOLD_ANY 0 0 1 in frames h - 1, h,
+       h + 1, 0 1 1 expected`` and ``HOLD_CLEAR`` with ``1 1 0``, ``1 0 0``
+       expected; the other 12 offsets pass
+
+The run times are those of one run at a time after the build.
 
 ``tone_windows`` failed with 2,916 checks (2,904 beam frames and 12
 register reads) when its case was made by a copy of the model that

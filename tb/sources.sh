@@ -77,7 +77,7 @@ case "${TB_DUT:-rtl}" in
       find "$root/rtl" -name '*_pkg.sv' ! -name wairoa_pkg.sv ! -path '*/sim/*' | sort
       find "$root/rtl" -name '*.sv' ! -name '*_pkg.sv' ! -path '*/sim/*' ! -path '*/smoke/*' | sort)
     # Icarus has no bind, so the probes and +toggle_window are Verilator's
-    [ "${tool:-}" = verilator ] && tb_sources+=("$root/tb/tb_probes.sv")
+    [ "${tool:-}" = verilator ] && tb_sources+=("$root/tb/tb_probes.sv" "$root/tb/tb_sweep.sv")
     ;;
   selftest)
     dut_sources=("$root/tb/selftest/wairoa_top.sv")

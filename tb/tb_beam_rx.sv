@@ -161,6 +161,7 @@ module tb_beam_rx (
     for (int word = 0; word < crc_word; word++)
       crc = crc16_word(crc, words[word]);
     index = {words[0][7:0], words[1]};
+    note_frame(index, crc == words[crc_word]);
 
     // frames of optional lines, and a frame cut off next to them, follow a
     // reset and are exempt from the frame checks
@@ -249,6 +250,15 @@ module tb_beam_rx (
         end
       end
     end
+  endtask
+
+  task automatic note_frame(input logic [23:0] index, input bit good);
+    bit quiet;
+    quiet = 1'b1;
+    for (int word = 2; word < 2 + 2 * beams; word++)
+      if (words[word] !== 16'h0000)
+        quiet = 1'b0;
+    note_beam_frame(index, words[0][15:8], quiet, good);
   endtask
 
   task automatic report();

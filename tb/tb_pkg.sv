@@ -30,8 +30,9 @@ package tb_pkg;
   localparam int KIND_FIRST = 13;
   localparam int KIND_TELEMETRY = 14;
   localparam int KIND_LOCK = 15;
-  localparam int KINDS = 17;
+  localparam int KINDS = 50;
   localparam int KIND_FLASH = 16;
+  localparam int KIND_TIMED = 40;
 
   int passed = 0;
   int failed = 0;
@@ -56,6 +57,7 @@ package tb_pkg;
       KIND_TELEMETRY: return "telemetry records";
       KIND_LOCK: return "link lock time";
       KIND_FLASH: return "flash";
+      KIND_TIMED: return "timed command phase";
       default: return "primitive models";
     endcase
   endfunction
@@ -634,6 +636,40 @@ package tb_pkg;
       fail(KIND_SETUP, {path, ": fewer than 1,024 lines of 32 words"});
   endtask
 
+  // beam frames at the pins by index, for the checks of the timed command
+  // sweep, which runs in a probe and must have ended by the end of the run
+  logic [23:0] pin_index [0:4095];
+  logic [7:0]  pin_status [0:4095];
+  bit          pin_quiet [0:4095];
+  bit          pin_good [0:4095];
+  bit          sweep_expected = 1'b0;
+  bit          sweep_finished = 1'b0;
+
+  task automatic note_beam_frame(input logic [23:0] index, input logic [7:0] status, input bit quiet, input bit good);
+    pin_index[index[11:0]] = index;
+    pin_status[index[11:0]] = status;
+    pin_quiet[index[11:0]] = quiet;
+    pin_good[index[11:0]] = good;
+  endtask
+
+  task automatic finish_sweep();
+    sweep_finished = 1'b1;
+  endtask
+
+  task automatic note_sweep(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd != 0) begin
+      sweep_expected = 1'b1;
+      $fclose(fd);
+    end
+  endtask
+
+  task automatic sweep_report();
+    if (sweep_expected)
+      check(KIND_TIMED, sweep_finished, "the timed command sweep of sweep.txt did not finish (its probe runs in Verilator only)");
+  endtask
+
   task automatic load_case(input string directory);
     case_dir = directory;
     read_link(0, {directory, "/link_a.hex"});
@@ -647,6 +683,7 @@ package tb_pkg;
       end
     read_expected({directory, "/expected.hex"});
     read_telemetry({directory, "/telemetry.txt"});
+    note_sweep({directory, "/sweep.txt"});
     case_loaded = 1;
   endtask
 

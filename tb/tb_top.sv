@@ -302,6 +302,7 @@ module tb_top;
     beam_rx.report();
     host.telemetry_report();
     check_lock_time();
+    sweep_report();
     check(KIND_UNKNOWN, unknown_seen == 0, "");
     $display("flash: %0d selects, %0d erases, %0d programs, %0d reads, %0d busy status bytes, %0d cut frames, %0d reboot pulses",
              flash.selects, flash.erases, flash.programs, flash.reads, flash.busy_polls, flash.cut_frames, reboot_pulses);

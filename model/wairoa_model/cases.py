@@ -42,6 +42,7 @@ UNLOCK_LEAD = 8
 OUTAGE_LEAD = 1
 SAMPLE_RATE = 4.096e6
 TONE_REPORTS = (0x20B5, 0x20B6, 0x20B7, 0x20B8, 0x20BA, 0x20BB)
+SWEEP_KINDS = ("gain", "tone", "hold")
 FLASH_BASE = 0x5000
 FLASH_PAGE = FLASH_BASE + 0x40
 FLASH_READ = FLASH_BASE + 0x80
@@ -162,6 +163,23 @@ def captured_elements(lines, first, start_line, arm):
             if delivered[len(played) + n]:
                 raw[n, 16 * side:16 * side + 16] = stream.frames[int(index)][0]
     return gain_correct(raw, np.tile([UNITY_GAIN, 0], (32, 1)))
+
+
+def write_sweep(case, sweep, first, path):
+    """sweep.txt of the testbench probe: kind, start and end index, offsets and tone settings."""
+    if sweep["kind"] not in SWEEP_KINDS:
+        raise ValueError(f"unknown sweep kind {sweep['kind']}")
+    last_line = int(case["frames"]) - int(case.get("expected_end_margin", 16))
+    if not int(sweep["line"]) < int(sweep["end_line"]) <= last_line:
+        raise ValueError(f"the sweep must end after its start and by line {last_line}")
+    offsets = sweep.get("offsets", list(range(13)))
+    lines = [f"kind {sweep['kind']}", f"start {(first + int(sweep['line'])) & 0xFFFFFFFF:08x}",
+             f"end {(first + int(sweep['end_line'])) & 0xFFFFFFFF:08x}",
+             "offsets " + " ".join(str(int(offset)) for offset in offsets)]
+    if sweep["kind"] == "tone":
+        lines.append(f"tone {tone_frequency_word(case['tone']):06x} {int(sweep['length_bits'])} "
+                     f"{int(sweep['level'])} {int(sweep['delay'])}")
+    path.write_text("\n".join(lines) + "\n")
 
 
 def generate(case, out):
@@ -379,6 +397,15 @@ def generate(case, out):
         transactions += [("W", ALARM_MASK, 1 << EVENTS.index("late_command")), ("W", late, 0), ("R", late, None),
                          ("R", ALARM_MASK, None)]
 
+    # timed command sweep of the testbench probe, with the host waiting
+    sweep = case.get("timed_sweep")
+    if sweep:
+        sweep_start = (first + int(sweep["line"])) & 0xFFFFFFFF
+        if ((sweep_start - index_after(len(transactions))) & 0xFFFFFFFF) >= 1 << 31:
+            raise ValueError(f"the sweep at line {sweep['line']} starts before the host has finished")
+        transactions.append(("A", 0, (first + int(sweep["end_line"])) & 0xFFFFFFFF))
+        write_sweep(case, sweep, first, out / "sweep.txt")
+
     image = Image(case["beams"])
     start_line = int(case.get("model_start", 64))
     for late, early in (("a", "b"), ("b", "a")):
@@ -415,6 +442,8 @@ def generate(case, out):
     beam_words, known = image.play(streams["a"], streams["b"], (first + start_line) & 0xFFFFFFFF, played)
     begin = (last_commit - first - start_line) & 0xFFFFFFFF
     end = played - int(case.get("expected_end_margin", 16))
+    if sweep:
+        end = min(end, int(sweep["line"]) - start_line)
     if begin >= end or not known[begin:end].all():
         raise ValueError("the expected range holds frames of an unknown bank")
     optional = np.zeros(played, dtype=bool)

@@ -179,3 +179,18 @@ def test_flash_update_lines(tmp_path):
     assert reads[0] == (0x5005, zlib.crc32(image))
     assert [data for address, data in reads[1:]] == words
     assert writes[-1] == (0x5007, 0x5245424F) and fields[-1] == ["P", "5000", "00000002"]
+
+
+def test_timed_sweep_case(tmp_path):
+    case = json.loads((CASES / "timed_phase_tone.json").read_text())
+    summary = generate(case, tmp_path)
+    first = int(case["first_index"], 0)
+    sweep = dict(line.split(" ", 1) for line in (tmp_path / "sweep.txt").read_text().splitlines())
+    assert sweep["kind"] == "tone"
+    assert int(sweep["start"], 16) == (first + case["timed_sweep"]["line"]) & 0xFFFFFFFF
+    assert sweep["offsets"] == " ".join(str(offset) for offset in range(12))
+    assert sweep["tone"].split()[1:] == ["8", "4096", "1"]
+    host = (tmp_path / "host.txt").read_text().splitlines()
+    assert host[-1] == f"A {sweep['end']}"
+    last_expected = (summary["expected_first_index"] + summary["expected_frames"] - 1) & 0xFFFFFFFF
+    assert last_expected == (int(sweep["start"], 16) - 1) & 0xFFFFFFFF

@@ -156,8 +156,7 @@ Every missed target, failing test and part not yet built, with its reason.
    `clk_eth` cycles after a `clk_eth` reset is still lost, now counted in
    `RX_OVERFLOWS`; two hosts at once are not tested.
 10. **Top-level coverage gaps:** the first-cycle access check accepts
-    status 0 or 1, so it does not prove the refusal rule; a timed hold or
-    gain apply naming the sample it arrives in, a `SKEW` write in the cycle
+    status 0 or 1, so it does not prove the refusal rule; a `SKEW` write in the cycle
     of a measurement and the `ALARM` set-and-clear outcome (unstated in the
     interface) are not reached; the frame before a link clock stop is lost,
     which the specification does not state; telemetry's `EPOCH`, arrival
@@ -197,6 +196,14 @@ Every missed target, failing test and part not yet built, with its reason.
     `clk_ctl` reset alone the next unscheduled telemetry mark comes
     2 to the power `TELEMETRY_SHIFT` periods after the crossing leaves reset, not
     after the previous mark, which no test covers.
+14. **Timed commands one sample ahead:** a `GAIN_APPLY`, `TONE_START`,
+    `HOLD_SET` or `HOLD_CLEAR` checked in `clk_dp` in the last cycles before
+    pair 0 of its sample n is accepted with now = n - 1 but acts at n + 1,
+    and a `GAIN_APPLY` checked just before those swaps at n and leaves
+    `GAIN_STATUS` set until a reset of `clk_ctl`, so every later apply and
+    tone window is refused. The known misses `timed_phase_gain`,
+    `timed_phase_gain_13`, `timed_phase_tone` and `timed_phase_hold` show
+    them.
 
 ## Layout
 

@@ -17,6 +17,7 @@ image instantiates are replaced by behavioural models in `models/`.
 | `tb_host.sv` | RGMII PHY side, Ethernet, ARP, IPv4, UDP and the host protocol |
 | `tb_pkg.sv` | case file readers, CRC, check counters |
 | `tb_probes.sv` | probes bound into the image for directed scenarios (frame-start capture cycle, first-cycle register access), Verilator only because Icarus has no `bind` |
+| `tb_sweep.sv` | the timed command sweep of `sweep.txt`, bound into the image, Verilator only |
 | `models/` | EHXPLLL, ECLKSYNCB, CLKDIVF, IDDRX2F, ODDRX2F, IDDRX1F, ODDRX1F, USRMCLK, and the configuration flash (`qspi_flash.sv`) |
 | `selftest/` | loopback stand-in for the image, case writer, model test |
 
@@ -61,6 +62,7 @@ that does not parse is a failed check.
 | `expected.hex` | one per expected beam frame, 30 hex words, or `- INDEX` for a frame that may be missing and is not compared |
 | `telemetry.txt` | one per expected telemetry record: the record number, then every word of the payload in hex or `-` where it is not compared; empty when no telemetry is expected |
 | `flash.hex` (optional) | one byte a line, two hex digits, the update image from 0x200000 on |
+| `sweep.txt` (optional) | `kind`, `start`, `end`, `offsets` and `tone` of a timed command sweep, see Directed scenario hooks |
 
 Line `j` of a link file starts at `start + j (Ts + drift)` picoseconds. Its
 sample index must be the index of the link's first sent line plus the
@@ -85,6 +87,7 @@ clock edges before frame 0.
 | snapshot blocks | for an `S` line, request status 0, 1,024 bytes of data and every one of its 256 words equal to `snapshot.hex`; the message names the first wrong offset and input |
 | no unknown outputs | no X or Z on the beam clock and frame lane, RGMII transmit clock and `TX_CTL`, MDC, `phy_reset_n`, `flash_cs_n` and the LEDs after reset, on the RGMII data while `TX_CTL` is high, and on the beam lanes from the first expected frame on, because the engine banks hold no known content before their first commit (meaningful in Icarus only) |
 | watchdog | the run ends before `+timeout_ns`, by default 200 µs after the last link frame |
+| timed command phase | with `sweep.txt` only, see Directed scenario hooks; the run also fails when the sweep has not finished by its end, which is always so under Icarus |
 | toggle capture window | with `+toggle_window` only, see Directed scenario hooks |
 | first-cycle access | with `+first_access` only, see Directed scenario hooks |
 | link lock time | with `+lock_within_frames` only, see Directed scenario hooks |
@@ -271,6 +274,36 @@ that cycle is not taken, so the run fails if the read reaches the decoder
 within the next 2,000 `clk_ctl` cycles or a bus time-out is counted. The
 case makes the reset with an `E` line, whose retry comes 20 µs after the
 oscillator restarts, and reads no `BUS_TIMEOUTS` itself.
+
+A timed command takes effect at the start of sample `n` when it reaches
+the check in `clk_dp` while an earlier sample is in play. Whether a command
+put on the register bus in a given `clk_ctl` cycle is checked just before or
+just after a pair 0 cannot be set from the RGMII pins, so a case with
+`sweep.txt` runs `tb_sweep.sv`, which forces the register bus while the
+host waits on an `A` line. It holds the bus master's response push off
+during each transfer and forces the request low for a cycle before the
+release, because the forced signals are the master's own registers and
+keep the forced value after it. It places each command a number of
+`clk_ctl` cycles (the offset) after pair 0 on the raw pair bus, which is
+the only signal it takes from inside the image. It first sends, at every
+offset, a command naming the sample in play, which must be refused as late
+and whose `now` shows the sample in which the command was checked. Thirteen
+offsets cover more than the 12 `clk_ctl` cycles of a sample period, so that
+sample steps once between two neighbouring offsets, and the offset before
+the step arrives last in its sample. At every offset it then names the
+sample after the one measured, from the latest arrival to the earliest, and
+checks the answer (status 0 with n - now in 1 to 4,194,304, or status 2
+with now at or after n) and the effect:
+
+| Kind | Check |
+|---|---|
+| `gain` | the staged gains alternate between 0 and 1.0 on every input before each `GAIN_APPLY`, so every beam word is zero exactly under the zero gains; an accepted apply changes `GAIN_EPOCH` and the gains between frames n - 1 and n at the pins and not after, `GAIN_STATUS` reads 0 and `GAIN_APPLIED` counts it once sample n + 2 is in play, and a refused one changes neither; after the sweep a `GAIN_APPLY` and a `TONE_START` eight samples ahead must be accepted |
+| `tone` | settings from `sweep.txt`; after an accepted `TONE_START` and the end of `BUSY`, `TONE_COUNT_A` and `TONE_COUNT_B` equal L, `TONE_UPDATED` has every input, `TONE_STATUS` has 32 elements and `UPDATED` (or `LATE` with `TONE_DELAY` 1), `TONE_APPLY` is n + L + `TONE_DELAY`, `TONE_WINDOWS` counts one more and `TONE_PARTIAL` none; a refused start counts no window |
+| `hold` | every beam is cleared from hold first; then a `HOLD_SET` and a `HOLD_CLEAR` of one beam at each offset, each once the beam has no hold command pending (`STATUS` bit 1), and `HOLD_ANY` in frames h - 1, h and h + 1 must follow the accepted commands from h on |
+
+The run fails unless the command at the offset that arrives last in its
+sample was answered with status 0 and now = n - 1 or with status 2 and
+now = n, so a sweep that misses the critical phase cannot pass.
 
 A link that trains after configuration locks about 146 frame periods after
 its first marker (one sweep of 138 frames, then `LOCK_FRAMES`), and one that

@@ -1,8 +1,9 @@
 # Test cases of the top-level testbench
 
 Each case is a JSON file in this folder. The generator of the bit-exact
-model turns it into the five files that the testbench reads, in a folder of
-the same name:
+model turns it into the five files that the testbench reads, and for some
+cases `snapshot.hex`, `flash.hex` or `sweep.txt`, in a folder of the same
+name:
 
     PYTHONPATH=model python3 -m wairoa_model.cases tests/cases/*.json --out build/model/cases
 
@@ -79,6 +80,18 @@ single spaces: I of input `s` in bits 31 to 16 and Q in bits 15 to 0, input
 0 first. These are the calibrated inputs that the model plays at those
 indices.
 
+### sweep.txt
+
+Written only for a case with `timed_sweep`, and read by a probe of the
+Verilator build. One statement a line:
+
+| Line | Meaning |
+|---|---|
+| `kind KIND` | `gain`, `tone` or `hold` |
+| `start INDEX`, `end INDEX` | the probe starts once `INDEX` is in play and must have finished before `end` is |
+| `offsets N ...` | the `clk_ctl` offsets (decimal, 0 to 12) at which commands are put on the register bus |
+| `tone F W V D` | `TONE_FREQ` in hexadecimal, then `TONE_LENGTH`, `TONE_LEVEL` and `TONE_DELAY` in decimal, for `kind tone` |
+
 ### expected.hex
 
 One line per beam frame that the image must send, in order, 30 words of
@@ -126,6 +139,7 @@ for a case without `telemetry`.
 | `eth_reset_commit` | beam whose `COMMIT` is an `E` line, counted as six transactions |
 | `tone` | calibration tone added to every element before the link frames are made: `frequency_hz`, `nco_offset_hz` (the NCO is set this far below the tone), `amplitude` (raw units), `gain_spread_db` (rms of the per-element gain error) and `seed` (of the gain and phase errors); the sum is rounded and saturated to 12 bits |
 | `tone_windows` | list of `{"line", "length_bits", "level", "delay", "read_inputs"}`: the tone settings that changed, a `TONE_START` at the index of `line` (the case fails if the host cannot send it in time), an `A` line to 8 samples after the window's apply index, then reads of `TONE_STATUS`, both counts, `TONE_UPDATED`, `TONE_E_I`, `TONE_E_Q` and of `TONE_R` and the staged gain of each input of `read_inputs` |
+| `timed_sweep` | `{"kind", "line", "end_line"}`, for `tone` also `"length_bits"`, `"level"` and `"delay"`, and optionally `"offsets"` (default 0 to 12): a sweep of timed commands by the testbench probe, written to `sweep.txt`, from the index of `line` to that of `end_line`. The host ends with an `A` line to `end_line` and sends nothing meanwhile, and `expected.hex` ends before `line`, because the frames of the sweep depend on which commands the image accepts and are checked by the probe |
 | `flash_update` | `{"bytes", "seed"}`: an update image of that many random bytes, written to `flash.hex`, and the host lines that program, check and boot it (see below) |
 | `snapshot` | `{"seed_beam"}`: after the reads, the host arms a snapshot (`T 3000`), waits until the capture has ended, reads `SNAP_STATUS` (done and complete, 0x13) and all 128 blocks (`S` lines), then writes the 64 `SEED` words of `seed_beam` that `host/wairoa_host` fits to its user's pilot over the model's snapshot, and commits them at an index placed as for the other commits. No gain update, reset or late link goes with it |
 | `model_start`, `expected_end_margin` | lines of the link files before the model starts playing (64) and left out of `expected.hex` at the end (16) |
