@@ -506,8 +506,9 @@ runs the scenarios of ``tests/top/short.txt`` or ``tests/top/full.txt``
 and ends with one summed line ``N passed, N failed``. Scenarios listed in
 ``tests/top/known_misses.txt`` are run and reported apart, and a run that
 counts no check outside them fails. The list holds ``timed_phase_gain``,
-``timed_phase_gain_13``, ``timed_phase_tone`` and ``timed_phase_hold``,
-which fail on the present RTL as the table of known misses below shows.
+``timed_phase_gain_13``, ``timed_phase_tone``, ``timed_phase_hold`` and
+``tone_reports_busy``, which fail on the present RTL as the table of known
+misses below shows.
 
 .. list-table:: Short list, ``make test-top``
    :header-rows: 1
@@ -626,6 +627,11 @@ which fail on the present RTL as the table of known misses below shows.
      - ``HOLD_SET`` and ``HOLD_CLEAR`` of one beam in the same way while
        every other beam is out of hold: ``HOLD_ANY`` of frames h - 1, h and
        h + 1 at the pins
+   * - ``tone_reports_busy``
+     - a complete window of 1,024 samples, then one in which link B sends
+       nothing for 20 samples, and ``B`` lines that read every report while
+       ``BUSY`` is set after the second window has closed, which must give
+       the first window (``+host_poll_ns=1000``)
 
 The full list holds one scenario, ``convergence``: all 32 elements and 12
 beams at full rate over 200 pilot symbols, every beam steered, committed
@@ -735,8 +741,16 @@ and adapting (``tests/cases/full_convergence.json``).
      - offset 6: ``HOLD_SET`` with ``HOLD_ANY 0 0 1 in frames h - 1, h,
        h + 1, 0 1 1 expected`` and ``HOLD_CLEAR`` with ``1 1 0``, ``1 0 0``
        expected; the other 12 offsets pass
+   * - ``tone_reports_busy``
+     - 29,407 passed, 5 failed, 35 s
+     - while ``BUSY`` is set after the second window: ``TONE_COUNT_B``
+       0x3BD (0x400 expected), ``TONE_UPDATED`` 0x3FF (0xFFFFFFFF),
+       ``TONE_APPLY`` of the second window, ``TONE_E_I`` and ``TONE_E_Q``
+       0; ``TONE_STATUS`` and ``TONE_COUNT_A`` give the first window
 
-The run times are those of one run at a time after the build.
+The run times are those of one run at a time after the build. The whole
+short list with these five scenarios, on the same RTL, took 974 s with
+three runs at once and passed 760,979 checks outside the known misses.
 
 ``tone_windows`` failed with 2,916 checks (2,904 beam frames and 12
 register reads) when its case was made by a copy of the model that

@@ -708,6 +708,12 @@ module tb_host (
           return;
         continue;
       end
+      if (host_kind[n] == "B") begin
+        busy_read(n, answered);
+        if (!answered)
+          return;
+        continue;
+      end
       operation = host_kind[n] == "R" ? 8'h00 : 8'h01;
       payload_bytes[20] = operation;
       payload_bytes[21] = 8'h00;
@@ -730,6 +736,34 @@ module tb_host (
                         host_address[n][15:0], response32(24), host_data[n]));
       sequence_number++;
     end
+  endtask
+
+  // B line: a tone report read after a window has closed and before its
+  // solve has ended, which must still give the window before
+  task automatic busy_read(input int n, output bit answered);
+    logic [31:0] value;
+    payload_bytes[20] = 8'h00;
+    payload_bytes[21] = 8'h00;
+    {payload_bytes[22], payload_bytes[23]} = host_address[n][15:0];
+    {payload_bytes[24], payload_bytes[25], payload_bytes[26], payload_bytes[27]} = 32'h0;
+    request(8'h01, 16'h1, 16'h0, answered);
+    if (!answered)
+      return;
+    sequence_number++;
+    value = response32(24);
+    if (response_status != 8'd0 || response[21] != 8'd0) begin
+      fail(KIND_TONE_REPORT, $sformatf("host.txt line %0d: read of %04x while solving: request status %0d, bus status %0d",
+                                       n + 1, host_address[n][15:0], response_status, response[21]));
+      return;
+    end
+    if (host_address[n][15:0] == 16'h20B5 && !value[0]) begin
+      fail(KIND_TONE_REPORT, $sformatf("host.txt line %0d: TONE_STATUS %08x has BUSY clear, so the solve ended before the reads it was to check",
+                                       n + 1, value));
+      return;
+    end
+    check(KIND_TONE_REPORT, value == host_data[n],
+          $sformatf("host.txt line %0d: %04x read %08x while the next window is solved, %08x of the last solved window expected: the reports of a window change when the solve ends (Calibration registers)",
+                    n + 1, host_address[n][15:0], value, host_data[n]));
   endtask
 
   task automatic run_echo();

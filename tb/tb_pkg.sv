@@ -33,6 +33,7 @@ package tb_pkg;
   localparam int KINDS = 50;
   localparam int KIND_FLASH = 16;
   localparam int KIND_TIMED = 40;
+  localparam int KIND_TONE_REPORT = 41;
 
   int passed = 0;
   int failed = 0;
@@ -58,6 +59,7 @@ package tb_pkg;
       KIND_LOCK: return "link lock time";
       KIND_FLASH: return "flash";
       KIND_TIMED: return "timed command phase";
+      KIND_TONE_REPORT: return "tone reports while solving";
       default: return "primitive models";
     endcase
   endfunction
@@ -534,7 +536,8 @@ package tb_pkg;
         tokens[2] = tokens[1];
         tokens[1] = "0";
       end else if (count != 3 || !(tokens[0] == "W" || tokens[0] == "T" || tokens[0] == "R"
-                                   || tokens[0] == "L" || tokens[0] == "E" || tokens[0] == "H" || tokens[0] == "P")
+                                   || tokens[0] == "L" || tokens[0] == "E" || tokens[0] == "H" || tokens[0] == "P"
+                                   || tokens[0] == "B")
           || !parse_hex(tokens[1]) || !(tokens[2] == "-" || parse_hex(tokens[2]))) begin
         fail(KIND_SETUP, $sformatf("%s line %0d: unparsed line", path, line_number));
         continue;

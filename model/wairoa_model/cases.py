@@ -15,7 +15,7 @@ from .pilot_beam import code_bits_to_words
 from .frames import element_frames
 from .image import (BEAM_BASE, BEAM_STRIDE, CALIBRATION_BASE, CODE, COMMIT, GAIN_APPLY, HOLD_CLEAR, HOLD_SET, MASK,
                     PATTERN, PHASE, REFERENCE, SAMPLE_CYCLES, SEED, STEP, TONE_DELAY, TONE_FREQ, TONE_LENGTH,
-                    TONE_LEVEL, TONE_R, TONE_START, Image, LinkStream, late_link_join)
+                    TONE_LEVEL, TONE_R, TONE_START, TONE_STATUS, Image, LinkStream, late_link_join)
 from .datapath import UNITY_GAIN, gain_correct
 from .scenario import Scenario
 from .supervision import ALARM, ALARM_MASK, ALL_ALARMS, BEAM_HOLD, COUNTERS, CONDITION, EVENTS
@@ -42,6 +42,8 @@ UNLOCK_LEAD = 8
 OUTAGE_LEAD = 1
 SAMPLE_RATE = 4.096e6
 TONE_REPORTS = (0x20B5, 0x20B6, 0x20B7, 0x20B8, 0x20BA, 0x20BB)
+BUSY_REPORTS = (0x20B5, 0x20B6, 0x20B7, 0x20B8, 0x20B9, 0x20BA, 0x20BB, 0x20B5)
+BUSY_READ_DELAY = 16
 SWEEP_KINDS = ("gain", "tone", "hold")
 FLASH_BASE = 0x5000
 FLASH_PAGE = FLASH_BASE + 0x40
@@ -163,6 +165,17 @@ def captured_elements(lines, first, start_line, arm):
             if delivered[len(played) + n]:
                 raw[n, 16 * side:16 * side + 16] = stream.frames[int(index)][0]
     return gain_correct(raw, np.tile([UNITY_GAIN, 0], (32, 1)))
+
+
+def busy_reads(number, start, length_bits):
+    """B lines read after window ``number`` has closed and before its solve ends.
+
+    They must return the reports of the window before, with ``BUSY`` set.
+    """
+    if number == 0:
+        raise ValueError("busy reads need an earlier window, whose reports they return")
+    closed = (start + (1 << length_bits) + BUSY_READ_DELAY) & 0xFFFFFFFF
+    return [("A", 0, closed)] + [("B", address, number - 1) for address in BUSY_REPORTS]
 
 
 def write_sweep(case, sweep, first, path):
@@ -314,7 +327,7 @@ def generate(case, out):
 
     # tone windows: settings, the timed start, a wait past the apply and the reports
     tone_settings = {}
-    for entry in case.get("tone_windows", []):
+    for number, entry in enumerate(case.get("tone_windows", [])):
         settings_now = {TONE_FREQ: tone_frequency_word(case["tone"]), TONE_LENGTH: int(entry["length_bits"]),
                         TONE_LEVEL: int(entry["level"]), TONE_DELAY: int(entry["delay"])}
         transactions += [("W", address, value) for address, value in settings_now.items()
@@ -325,6 +338,8 @@ def generate(case, out):
             raise ValueError(f"tone window at line {entry['line']} starts before the host can send it, "
                              f"at line {(index_after(len(transactions)) - first) & 0xFFFFFFFF} or later")
         transactions.append(("T", TONE_START, start))
+        if entry.get("busy_reads"):
+            transactions += busy_reads(number, start, int(entry["length_bits"]))
         apply = (start + (1 << int(entry["length_bits"])) + int(entry["delay"])) & 0xFFFFFFFF
         transactions.append(("A", 0, (apply + 8) & 0xFFFFFFFF))
         transactions += [("R", address, None) for address in TONE_REPORTS]
@@ -486,6 +501,9 @@ def generate(case, out):
             host_lines.append(f"S {value:x}")
         elif kind == "F":
             continue
+        elif kind == "B":
+            data = image.tone_report(value, address)() | (1 if address == TONE_STATUS else 0)
+            host_lines.append(f"B {address:04x} {data & 0xFFFFFFFF:08x}")
         else:
             host_lines.append(f"{kind} {address:04x} {value:08x}")
     if "flash_update" in case:

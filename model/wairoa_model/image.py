@@ -236,6 +236,10 @@ class Image:
         elif domain not in ("out", "eth"):
             raise ValueError(f"unknown clock domain {domain}")
 
+    def tone_report(self, number, address):
+        """Report register of window ``number`` after its solve, as a callable for after the play."""
+        return self._tone_read(number, address)
+
     def _tone_read(self, number, address):
         """Register value after window ``number`` has been solved, known once the stream is played."""
         window = self.tone_windows[number]

@@ -181,6 +181,27 @@ def test_flash_update_lines(tmp_path):
     assert writes[-1] == (0x5007, 0x5245424F) and fields[-1] == ["P", "5000", "00000002"]
 
 
+def test_busy_reads_give_the_window_before(tmp_path):
+    case = json.loads((CASES / "tone_reports_busy.json").read_text())
+    generate(case, tmp_path)
+    host = [line.split() for line in (tmp_path / "host.txt").read_text().splitlines()]
+    host = [fields for fields in host if len(fields) == 3]
+    busy = [(address, int(data, 16)) for kind, address, data in host if kind == "B"]
+    assert [address for address, _ in busy] == ["20b5", "20b6", "20b7", "20b8", "20b9", "20ba", "20bb", "20b5"]
+    reports = [(address, int(data, 16)) for kind, address, data in host if kind == "R" and address.startswith("20b")]
+    first_window, second_window = dict(reports[:6]), dict(reports[-6:])
+    start = int(next(data for kind, address, data in host if kind == "T" and address == "20b4"), 16)
+    for address, value in busy:
+        if address == "20b5":
+            assert value == first_window["20b5"] | 1
+        elif address == "20b9":
+            assert value == start + 1024 + 1024
+        else:
+            assert value == first_window[address]
+    # the second window differs in the reports that the reads must not see yet
+    assert second_window["20b7"] != first_window["20b7"] and second_window["20b8"] != first_window["20b8"]
+
+
 def test_timed_sweep_case(tmp_path):
     case = json.loads((CASES / "timed_phase_tone.json").read_text())
     summary = generate(case, tmp_path)

@@ -192,7 +192,7 @@ Every missed target, failing test and part not yet built, with its reason.
     late, which is reported and leaves the solved gains staged. Only
     `TONE_STATUS` is held until the solve ends; the other tone reports
     change at the window's close or during the solve, against the
-    specification, and no test reads them while `BUSY` is set. After a
+    specification, which the known miss `tone_reports_busy` shows. After a
     `clk_ctl` reset alone the next unscheduled telemetry mark comes
     2 to the power `TELEMETRY_SHIFT` periods after the crossing leaves reset, not
     after the previous mark, which no test covers.

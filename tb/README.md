@@ -57,7 +57,7 @@ that does not parse is a failed check.
 |---|---|
 | `link_a.hex`, `link_b.hex` | one per sample period: control word (bit 0 set when the frame is sent), then 30 hex words |
 | `timing.txt` | `start a|b PS`, `drift a|b PS_PER_FRAME`, `outage a|b FIRST LAST` |
-| `host.txt` | `W ADDRESS DATA`, `T ADDRESS INDEX`, `R ADDRESS EXPECTED`, `R ADDRESS -`, `L ADDRESS INDEX`, `E ADDRESS INDEX`, `H ADDRESS DATA`, `P ADDRESS EXPECTED`, `A INDEX`, `S BLOCK` or `U NS` |
+| `host.txt` | `W ADDRESS DATA`, `T ADDRESS INDEX`, `R ADDRESS EXPECTED`, `R ADDRESS -`, `L ADDRESS INDEX`, `E ADDRESS INDEX`, `H ADDRESS DATA`, `P ADDRESS EXPECTED`, `B ADDRESS EXPECTED`, `A INDEX`, `S BLOCK` or `U NS` |
 | `snapshot.hex` | read only when `host.txt` has an `S` line: 1,024 lines of 32 words {I, Q} |
 | `expected.hex` | one per expected beam frame, 30 hex words, or `- INDEX` for a frame that may be missing and is not compared |
 | `telemetry.txt` | one per expected telemetry record: the record number, then every word of the payload in hex or `-` where it is not compared; empty when no telemetry is expected |
@@ -88,6 +88,7 @@ clock edges before frame 0.
 | no unknown outputs | no X or Z on the beam clock and frame lane, RGMII transmit clock and `TX_CTL`, MDC, `phy_reset_n`, `flash_cs_n` and the LEDs after reset, on the RGMII data while `TX_CTL` is high, and on the beam lanes from the first expected frame on, because the engine banks hold no known content before their first commit (meaningful in Icarus only) |
 | watchdog | the run ends before `+timeout_ns`, by default 200 µs after the last link frame |
 | timed command phase | with `sweep.txt` only, see Directed scenario hooks; the run also fails when the sweep has not finished by its end, which is always so under Icarus |
+| tone reports while solving | a `B` line of `host.txt` is answered with status 0 and its data, and a `TONE_STATUS` read there has `BUSY` set |
 | toggle capture window | with `+toggle_window` only, see Directed scenario hooks |
 | first-cycle access | with `+first_access` only, see Directed scenario hooks |
 | link lock time | with `+lock_within_frames` only, see Directed scenario hooks |

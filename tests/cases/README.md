@@ -67,6 +67,7 @@ previous one has been answered:
 | `A INDEX` | no transaction; the host waits until frame `INDEX` starts at the pins of the later link |
 | `U NS` | no transaction; the main PLL's `LOCK` is held low for `NS` nanoseconds with its outputs running |
 | `S BLOCK` | snapshot block read of block `BLOCK` (0 to 7f); the response must have request status 0 and 1,024 bytes of data equal to lines 8 `BLOCK` to 8 `BLOCK` + 7 of `snapshot.hex` |
+| `B ADDRESS DATA` | read of a tone report after a window has closed and before its solve has ended, whose data must equal `DATA`, the report of the window before; a `TONE_STATUS` read with `BUSY` clear fails as a read made too late |
 
 `ADDRESS` has 16 bits and `DATA` and `INDEX` have 32. Every other
 transaction must be answered with request status 0 and bus status 0, so a
@@ -138,7 +139,7 @@ for a case without `telemetry`.
 | `supervision_check` | after everything else, reads `ALARM`, every event counter, `CONDITION` and `BEAM_HOLD`, clears every alarm and reads `ALARM` again, masks `LATE_COMMAND`, clears its counter and reads it and the mask back |
 | `eth_reset_commit` | beam whose `COMMIT` is an `E` line, counted as six transactions |
 | `tone` | calibration tone added to every element before the link frames are made: `frequency_hz`, `nco_offset_hz` (the NCO is set this far below the tone), `amplitude` (raw units), `gain_spread_db` (rms of the per-element gain error) and `seed` (of the gain and phase errors); the sum is rounded and saturated to 12 bits |
-| `tone_windows` | list of `{"line", "length_bits", "level", "delay", "read_inputs"}`: the tone settings that changed, a `TONE_START` at the index of `line` (the case fails if the host cannot send it in time), an `A` line to 8 samples after the window's apply index, then reads of `TONE_STATUS`, both counts, `TONE_UPDATED`, `TONE_E_I`, `TONE_E_Q` and of `TONE_R` and the staged gain of each input of `read_inputs` |
+| `tone_windows` | list of `{"line", "length_bits", "level", "delay", "read_inputs"}`: the tone settings that changed, a `TONE_START` at the index of `line` (the case fails if the host cannot send it in time), an `A` line to 8 samples after the window's apply index, then reads of `TONE_STATUS`, both counts, `TONE_UPDATED`, `TONE_E_I`, `TONE_E_Q` and of `TONE_R` and the staged gain of each input of `read_inputs`. With `"busy_reads": true` an `A` line to 16 samples after the window has closed comes first, then `B` lines of `TONE_STATUS`, both counts, `TONE_UPDATED`, `TONE_APPLY`, `TONE_E_I`, `TONE_E_Q` and `TONE_STATUS` again, which must give the window before, with `BUSY` set |
 | `timed_sweep` | `{"kind", "line", "end_line"}`, for `tone` also `"length_bits"`, `"level"` and `"delay"`, and optionally `"offsets"` (default 0 to 12): a sweep of timed commands by the testbench probe, written to `sweep.txt`, from the index of `line` to that of `end_line`. The host ends with an `A` line to `end_line` and sends nothing meanwhile, and `expected.hex` ends before `line`, because the frames of the sweep depend on which commands the image accepts and are checked by the probe |
 | `flash_update` | `{"bytes", "seed"}`: an update image of that many random bytes, written to `flash.hex`, and the host lines that program, check and boot it (see below) |
 | `snapshot` | `{"seed_beam"}`: after the reads, the host arms a snapshot (`T 3000`), waits until the capture has ended, reads `SNAP_STATUS` (done and complete, 0x13) and all 128 blocks (`S` lines), then writes the 64 `SEED` words of `seed_beam` that `host/wairoa_host` fits to its user's pilot over the model's snapshot, and commits them at an index placed as for the other commits. No gain update, reset or late link goes with it |
