@@ -165,6 +165,7 @@ module tb_beam_rx (
     index = {words[0][7:0], words[1]};
     check_cut_frame(crc, index);
     check_reanchor_gap(crc, index);
+    note_frame(index, crc == words[crc_word]);
 
     // frames of optional lines, and a frame cut off next to them, follow a
     // reset and are exempt from the frame checks
@@ -253,6 +254,15 @@ module tb_beam_rx (
         end
       end
     end
+  endtask
+
+  task automatic note_frame(input logic [23:0] index, input bit good);
+    bit quiet;
+    quiet = 1'b1;
+    for (int word = 2; word < 2 + 2 * beams; word++)
+      if (words[word] !== 16'h0000)
+        quiet = 1'b0;
+    note_beam_frame(index, words[0][15:8], quiet, good);
   endtask
 
   task automatic report();

@@ -36,6 +36,8 @@ package tb_pkg;
   localparam int KIND_CUT_FRAME = 51;
   localparam int KIND_REANCHOR_GAP = 52;
   localparam int KIND_RELOCK = 53;
+  localparam int KIND_TIMED = 40;
+  localparam int KIND_TONE_REPORT = 41;
 
   int passed = 0;
   int failed = 0;
@@ -64,6 +66,8 @@ package tb_pkg;
       KIND_CUT_FRAME: return "frame cut by clk_dp reset";
       KIND_REANCHOR_GAP: return "re-anchor gap";
       KIND_RELOCK: return "relock after clk_dp reset";
+      KIND_TIMED: return "timed command phase";
+      KIND_TONE_REPORT: return "tone reports while solving";
       default: return "primitive models";
     endcase
   endfunction
@@ -559,7 +563,8 @@ package tb_pkg;
       end else if (count == 3 && tokens[0] == "M" && tokens[2] == "=" && parse_hex(tokens[1])) begin
         tokens[2] = "-";
       end else if (count != 3 || !(tokens[0] == "W" || tokens[0] == "T" || tokens[0] == "R" || tokens[0] == "M"
-                                   || tokens[0] == "L" || tokens[0] == "E" || tokens[0] == "H" || tokens[0] == "P")
+                                   || tokens[0] == "L" || tokens[0] == "E" || tokens[0] == "H" || tokens[0] == "P"
+                                   || tokens[0] == "B")
           || !parse_hex(tokens[1]) || !(tokens[2] == "-" || parse_hex(tokens[2]))) begin
         fail(KIND_SETUP, $sformatf("%s line %0d: unparsed line", path, line_number));
         continue;
@@ -661,6 +666,40 @@ package tb_pkg;
       fail(KIND_SETUP, {path, ": fewer than 1,024 lines of 32 words"});
   endtask
 
+  // beam frames at the pins by index, for the checks of the timed command
+  // sweep, which runs in a probe and must have ended by the end of the run
+  logic [23:0] pin_index [0:4095];
+  logic [7:0]  pin_status [0:4095];
+  bit          pin_quiet [0:4095];
+  bit          pin_good [0:4095];
+  bit          sweep_expected = 1'b0;
+  bit          sweep_finished = 1'b0;
+
+  task automatic note_beam_frame(input logic [23:0] index, input logic [7:0] status, input bit quiet, input bit good);
+    pin_index[index[11:0]] = index;
+    pin_status[index[11:0]] = status;
+    pin_quiet[index[11:0]] = quiet;
+    pin_good[index[11:0]] = good;
+  endtask
+
+  task automatic finish_sweep();
+    sweep_finished = 1'b1;
+  endtask
+
+  task automatic note_sweep(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd != 0) begin
+      sweep_expected = 1'b1;
+      $fclose(fd);
+    end
+  endtask
+
+  task automatic sweep_report();
+    if (sweep_expected)
+      check(KIND_TIMED, sweep_finished, "the timed command sweep of sweep.txt did not finish (its probe runs in Verilator only)");
+  endtask
+
   task automatic load_case(input string directory);
     case_dir = directory;
     read_timing({directory, "/timing.txt"});
@@ -674,6 +713,7 @@ package tb_pkg;
       end
     read_expected({directory, "/expected.hex"});
     read_telemetry({directory, "/telemetry.txt"});
+    note_sweep({directory, "/sweep.txt"});
     case_loaded = 1;
   endtask
 

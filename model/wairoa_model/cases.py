@@ -15,8 +15,8 @@ from .pilot_beam import code_bits_to_words
 from .frames import element_frames
 from .image import (BEAM_BASE, BEAM_STRIDE, CALIBRATION_BASE, CODE, COMMIT, GAIN_APPLY, HOLD_CLEAR, HOLD_SET, MASK,
                     PATTERN, PHASE, REFERENCE, SAMPLE_CYCLES, SEED, STEP, TONE_DELAY, TONE_FREQ, TONE_LENGTH,
-                    TONE_LEVEL, TONE_R, TONE_START, DROP_FRAMES, JOIN_OFFSET, LOCK_FRAMES, ANCHOR_TOLERANCE,
-                    OUT_ERRORS, Image, LinkStream, late_link_join, line_step)
+                    TONE_LEVEL, TONE_R, TONE_START, TONE_STATUS, DROP_FRAMES, JOIN_OFFSET, LOCK_FRAMES,
+                    ANCHOR_TOLERANCE, OUT_ERRORS, Image, LinkStream, late_link_join, line_step)
 from .datapath import UNITY_GAIN, gain_correct
 from .scenario import Scenario
 from .supervision import ALARM, ALARM_MASK, ALL_ALARMS, BEAM_HOLD, COUNTERS, CONDITION, EVENTS
@@ -43,6 +43,9 @@ UNLOCK_LEAD = 8
 OUTAGE_LEAD = 1
 SAMPLE_RATE = 4.096e6
 TONE_REPORTS = (0x20B5, 0x20B6, 0x20B7, 0x20B8, 0x20BA, 0x20BB)
+BUSY_REPORTS = (0x20B5, 0x20B6, 0x20B7, 0x20B8, 0x20B9, 0x20BA, 0x20BB, 0x20B5)
+BUSY_READ_DELAY = 16
+SWEEP_KINDS = ("gain", "tone", "hold")
 FLASH_BASE = 0x5000
 FLASH_PAGE = FLASH_BASE + 0x40
 FLASH_READ = FLASH_BASE + 0x80
@@ -211,6 +214,34 @@ def step_rejoin(case, first, steps):
             "reanchor": abs(shift) > ANCHOR_TOLERANCE, "returned": returned}
 
 
+def busy_reads(number, start, length_bits):
+    """B lines read after window ``number`` has closed and before its solve ends.
+
+    They must return the reports of the window before, with ``BUSY`` set.
+    """
+    if number == 0:
+        raise ValueError("busy reads need an earlier window, whose reports they return")
+    closed = (start + (1 << length_bits) + BUSY_READ_DELAY) & 0xFFFFFFFF
+    return [("A", 0, closed)] + [("B", address, number - 1) for address in BUSY_REPORTS]
+
+
+def write_sweep(case, sweep, first, path):
+    """sweep.txt of the testbench probe: kind, start and end index, offsets and tone settings."""
+    if sweep["kind"] not in SWEEP_KINDS:
+        raise ValueError(f"unknown sweep kind {sweep['kind']}")
+    last_line = int(case["frames"]) - int(case.get("expected_end_margin", 16))
+    if not int(sweep["line"]) < int(sweep["end_line"]) <= last_line:
+        raise ValueError(f"the sweep must end after its start and by line {last_line}")
+    offsets = sweep.get("offsets", list(range(13)))
+    lines = [f"kind {sweep['kind']}", f"start {(first + int(sweep['line'])) & 0xFFFFFFFF:08x}",
+             f"end {(first + int(sweep['end_line'])) & 0xFFFFFFFF:08x}",
+             "offsets " + " ".join(str(int(offset)) for offset in offsets)]
+    if sweep["kind"] == "tone":
+        lines.append(f"tone {tone_frequency_word(case['tone']):06x} {int(sweep['length_bits'])} "
+                     f"{int(sweep['level'])} {int(sweep['delay'])}")
+    path.write_text("\n".join(lines) + "\n")
+
+
 def generate(case, out):
     first = parse_number(case["first_index"])
     frames = int(case["frames"])
@@ -351,7 +382,7 @@ def generate(case, out):
 
     # tone windows: settings, the timed start, a wait past the apply and the reports
     tone_settings = {}
-    for entry in case.get("tone_windows", []):
+    for number, entry in enumerate(case.get("tone_windows", [])):
         settings_now = {TONE_FREQ: tone_frequency_word(case["tone"]), TONE_LENGTH: int(entry["length_bits"]),
                         TONE_LEVEL: int(entry["level"]), TONE_DELAY: int(entry["delay"])}
         transactions += [("W", address, value) for address, value in settings_now.items()
@@ -362,6 +393,8 @@ def generate(case, out):
             raise ValueError(f"tone window at line {entry['line']} starts before the host can send it, "
                              f"at line {(index_after(len(transactions)) - first) & 0xFFFFFFFF} or later")
         transactions.append(("T", TONE_START, start))
+        if entry.get("busy_reads"):
+            transactions += busy_reads(number, start, int(entry["length_bits"]))
         apply = (start + (1 << int(entry["length_bits"])) + int(entry["delay"])) & 0xFFFFFFFF
         transactions.append(("A", 0, (apply + 8) & 0xFFFFFFFF))
         transactions += [("R", address, None) for address in TONE_REPORTS]
@@ -461,6 +494,15 @@ def generate(case, out):
         transactions += [("W", ALARM_MASK, 1 << EVENTS.index("late_command")), ("W", late, 0), ("R", late, None),
                          ("R", ALARM_MASK, None)]
 
+    # timed command sweep of the testbench probe, with the host waiting
+    sweep = case.get("timed_sweep")
+    if sweep:
+        sweep_start = (first + int(sweep["line"])) & 0xFFFFFFFF
+        if ((sweep_start - index_after(len(transactions))) & 0xFFFFFFFF) >= 1 << 31:
+            raise ValueError(f"the sweep at line {sweep['line']} starts before the host has finished")
+        transactions.append(("A", 0, (first + int(sweep["end_line"])) & 0xFFFFFFFF))
+        write_sweep(case, sweep, first, out / "sweep.txt")
+
     image = Image(case["beams"])
     start_line = int(case.get("model_start", 64))
     for late, early in (("a", "b"), ("b", "a")):
@@ -505,6 +547,8 @@ def generate(case, out):
     beam_words, known = image.play(streams["a"], streams["b"], (first + start_line) & 0xFFFFFFFF, played)
     begin = (last_commit - first - start_line) & 0xFFFFFFFF
     end = played - int(case.get("expected_end_margin", 16))
+    if sweep:
+        end = min(end, int(sweep["line"]) - start_line)
     if begin >= end or not known[begin:end].all():
         raise ValueError("the expected range holds frames of an unknown bank")
     # the old schedule plays frames of the returned link's new indices with
@@ -567,6 +611,9 @@ def generate(case, out):
             host_lines.append(f"M {address:04x} " + ("=" if value is None else f"{value:08x}"))
         elif kind == "F":
             continue
+        elif kind == "B":
+            data = image.tone_report(value, address)() | (1 if address == TONE_STATUS else 0)
+            host_lines.append(f"B {address:04x} {data & 0xFFFFFFFF:08x}")
         else:
             host_lines.append(f"{kind} {address:04x} {value:08x}")
     if "flash_update" in case:

@@ -156,8 +156,7 @@ Every missed target, failing test and part not yet built, with its reason.
    `clk_eth` cycles after a `clk_eth` reset is still lost, now counted in
    `RX_OVERFLOWS`; two hosts at once are not tested.
 10. **Top-level coverage gaps:** the first-cycle access check accepts
-    status 0 or 1, so it does not prove the refusal rule; a timed hold or
-    gain apply naming the sample it arrives in, a `SKEW` write in the cycle
+    status 0 or 1, so it does not prove the refusal rule; a `SKEW` write in the cycle
     of a measurement and the `ALARM` set-and-clear outcome (unstated in the
     interface) are not reached; the frame before a link clock stop is lost,
     which the specification does not state; telemetry's `EPOCH`, arrival
@@ -193,22 +192,10 @@ Every missed target, failing test and part not yet built, with its reason.
     late, which is reported and leaves the solved gains staged. Only
     `TONE_STATUS` is held until the solve ends; the other tone reports
     change at the window's close or during the solve, against the
-    specification, and no test reads them while `BUSY` is set. After a
+    specification, which the known miss `tone_reports_busy` shows. After a
     `clk_ctl` reset alone the next unscheduled telemetry mark comes
     2 to the power `TELEMETRY_SHIFT` periods after the crossing leaves reset, not
     after the previous mark, which no test covers.
-14. **Top-level known misses.** Eight scenarios fail on the RTL and are
-    listed in `tests/top/known_misses.txt`. A re-anchor 8 to 16 samples
-    earlier plays frames J to J + m - 8 without sending them
-    (`late_a_earlier_8`, `late_a_earlier_12`, `late_a_earlier_16`). A link
-    whose request is measured while a new schedule is pending, after a
-    `clk_dp` reset (`reset_dp_relock`) or when both links return at a new
-    delay (`both_earlier_6`), is refused and joins about 48 samples after
-    the other. A frame cut by a `clk_dp` reset ends with a zero CRC word
-    and `OUT_ERRORS` does not count it (`reset_dp_cut`). A `clk_ctl` reset
-    counts a `LINK_DROP` of each link (`reset_ctl_alarms`). Writes to the
-    link and timebase registers return the register as the result's data
-    (`write_results`).
 
 ## Layout
 
