@@ -23,8 +23,8 @@ ram_row_below = {10: 22, 34: 46, 58: 70}
 # engine slots: multiplier row and the columns of its sites, eight sites
 # or a few more each, so that no engine takes a spare site across the die.
 # The three beams of one crossbar branch sit in one column or side by side.
-# Columns 2 to 20 are left to the link receivers, the timebase and
-# calibration, and the top middle to the host port
+# Columns 2 to 20 are left to the link receivers and the timebase, and the
+# top middle to the host port
 engine_slots = [
     (10, 36, 54), (34, 22, 36), (58, 22, 36),
     (34, 40, 54), (58, 40, 54), (34, 58, 74),
@@ -36,13 +36,16 @@ if beams > len(engine_slots):
     raise RuntimeError("floorplan: no engine slot for %d beams" % beams)
 
 # other hard blocks: name pattern, cell type, row, centre column
+# calibration sits in row 10 and above, right of the link columns; held
+# beside them, it left the link region no room to legalise at 85 % of the
+# LUTs
 unit_anchors = [
     (r"^link_a\.payload", "DP16KD", 22, 4),
     (r"^link_b\.payload", "DP16KD", 70, 4),
-    (r"^calibration\.c1_", "MULT18X18D", 34, 11),
-    (r"^calibration\.p0_", "MULT18X18D", 10, 4),
-    (r"^calibration\.estimator\.", "MULT18X18D", 10, 14),
-    (r"^calibration\.", "DP16KD", 46, 4),
+    (r"^calibration\.c1_", "MULT18X18D", 10, 25),
+    (r"^calibration\.p0_", "MULT18X18D", 10, 21),
+    (r"^calibration\.estimator\.", "MULT18X18D", 10, 29),
+    (r"^calibration\.", "DP16KD", 22, 26),
     (r"^adaptation\.", "MULT18X18D", 58, 11),
     (r"^adaptation\.", "DP16KD", 82, 26),
     (r"^host_port\.", "DP16KD", 22, 62),
