@@ -156,10 +156,15 @@ Every missed target, failing test and part not yet built, with its reason.
    `clk_eth` cycles after a `clk_eth` reset is still lost, now counted in
    `RX_OVERFLOWS`; two hosts at once are not tested.
 10. **Top-level coverage gaps:** the first-cycle access check accepts
-    status 0 or 1, so it does not prove the refusal rule; a `SKEW` write in the cycle
-    of a measurement and the `ALARM` set-and-clear outcome (unstated in the
-    interface) are not reached; the frame before a link clock stop is lost,
-    which the specification does not state; telemetry's `EPOCH`, arrival
+    status 0 or 1, so it does not prove the refusal rule; a `SKEW` write
+    in the cycle of a measurement and the `ALARM` set-and-clear outcome
+    (unstated in the interface) are not reached; the timed-command sweeps
+    of `TONE_START` and the hold commands reach 12 of the 24 `clk_dp`
+    arrival phases (one `clk_ctl` parity, which holds their latest
+    arrival), and the tone sweep runs with `TONE_DELAY` 1, so its solved
+    gains are always refused as late; no simulation reaches a lost commit
+    at the hold view's load, whose bound (section Clock-domain crossings,
+    Hold state load) is derived only; telemetry's `EPOCH`, arrival
     margins, `SKEW` and receive counters are not compared, nor a dropped
     record or `clk_ctl` and `clk_eth` resets with telemetry on; supervision
     of a bus time-out and of stops of `clk_dp`, `clk_eth` and the RGMII
@@ -189,13 +194,30 @@ Every missed target, failing test and part not yet built, with its reason.
     power-up or after host gain writes must be complete, because later
     partial updates keep its phase reference; a window closes only when a
     sample is played; a `TONE_DELAY` below 1,024 samples makes the apply
-    late, which is reported and leaves the solved gains staged. Only
-    `TONE_STATUS` is held until the solve ends; the other tone reports
-    change at the window's close or during the solve, against the
-    specification, which the known miss `tone_reports_busy` shows. After a
+    late, which is reported and leaves the solved gains staged. After a
+    `clk_dp` reset the sample index that timed commands are checked
+    against reads 0 until the first sample is played, so a command checked
+    in that gap is judged against 0. After a
     `clk_ctl` reset alone the next unscheduled telemetry mark comes
     2 to the power `TELEMETRY_SHIFT` periods after the crossing leaves reset, not
     after the previous mark, which no test covers.
+14. **Timebase and output link outside the 16-sample envelope:** with the
+    links more than `MAX_LEAD` apart at a cold start, the schedule is
+    anchored provisionally on the link measured first and the other link
+    is refused at every relock, so a later link measured second never
+    joins; a lone link that returns more than about 37 samples later while
+    the other link is not joined is refused at every relock until a
+    `clk_dp` reset; re-anchors that move the schedule more than 20 samples
+    later shorten the 17-index gap and are not tested; when both links
+    relock together and the skew has moved by more than `ANCHOR_TOLERANCE`,
+    the second link waits for the new schedule and can be refused and join
+    on its next lock; a re-anchor during a `clk_out` reset drops the
+    framer's restart event, so the beam latency is wrong until the next
+    reset of `clk_dp` or `clk_out`, and a second re-anchor before frame J
+    has left loses the frames between the two schedules. The framer's hold
+    window around the restart assumes `FRAME_PHASE` modulo 30 of at least
+    5 (the fixed value is 127), which a testbench check shows at every
+    jump, not an elaboration check.
 
 ## Layout
 
