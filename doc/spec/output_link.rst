@@ -90,6 +90,45 @@ as zero, and the frame's CRC word is the inverted CRC of the words sent, so
 that the receiver discards the frame. A frame in progress when a reset of
 ``clk_dp`` flushes the crossing is completed in the same way.
 
+Beam entries that the framer took from the crossing before its own end of
+the crossing entered reset are still sent. They are bounded against the
+word on the pins when the reset of ``clk_dp`` asserts at its synchronizer,
+taken as the word of the first bit whose middle follows the assertion.
+Beam data can reach the 14th word after it, every beam word from the 15th
+on is zero, and the CRC word is inverted whenever it is the 14th word after
+it or later. The figures are the worst case over the phases of ``clk_dp``
+against ``clk_out``, one word being one ``clk_out`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk_out`` cycles
+   * - trunk, unit copy and flag register of the reset bridge, three
+       ``clk_dp`` cycles
+     - 3.75
+   * - flag to the framer's crossing reset: capture edge, second
+       synchronizer stage, hold and crossing registers
+     - 4
+   * - head entry used for the last time, I word, then its Q word
+     - 2
+   * - word register to the middle of its first bit at the pins
+     - 3.625
+   * - middle of the reference word's first bit before the assertion, at
+       most
+     - 0.75
+   * - total, from the middle of the reference word's first bit to that of
+       the last beam word, at most
+     - 14.125
+
+Words leave whole cycles apart, so the last beam word is at most 14 words
+after the reference word. The framer's crossing reset marks the frame bad
+one cycle after it arrives, with the register load of a word at most 13
+words after the reference word, so a CRC word from the 14th on is
+inverted. The read side of the FIFO stops
+when it sees the write side's reset, no later than the framer's crossing
+reset, and the head register holds one entry, so that path adds nothing.
+
 Latency
 -------
 

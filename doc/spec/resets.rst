@@ -79,7 +79,8 @@ Reset of one domain alone
        inverted CRC of the words sent, and it is counted in ``OUT_ERRORS``
        15:0. This holds for every frame whose CRC word had not been formed
        when the crossing entered reset, including one whose beam words had
-       all been taken.
+       all been taken. The section Beam output link (Framer) bounds the
+       words after the reset that still carry beam data.
    * - ``clk_ctl``
      - register contents of every unit return to their reset values,
        except the supervision alarms, masks and counters, which only the
