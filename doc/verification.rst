@@ -640,8 +640,8 @@ was written for.
    * - ``reset_dp_cut``
      - three ``clk_dp`` resets placed by ``D`` lines while word 2 to 7 of
        a beam frame is on the pins. That frame must be completed with zero
-       words and the inverted CRC (``+dp_cut_frames``), and ``OUT_ERRORS``
-       must read 1, 2 and 3
+       words from 15 after the one on the pins and the inverted CRC
+       (``+dp_cut_frames``), and ``OUT_ERRORS`` must read 1, 2 and 3
    * - ``reset_dp_relock``
      - four ``clk_dp`` resets with the skew known, each a quarter sample
        period later against the frames, so that either link relocks
@@ -1549,6 +1549,20 @@ Checks seen to fail
        ``rtl/telemetry/telemetry_collector.sv``, commit 8d9660f)
      - ``telemetry record 0: word 5 007ffffa (007ffff9 expected)`` and the
        same for records 1 to 3, ``18890 passed, 4 failed``
+   * - top-level ``reset_dp_cut``
+     - the CRC word of a cut frame not inverted (copy of
+       ``rtl/outlink/beam_framer.sv``, commit d8907e0)
+     - ``index 5b05e3, on the pins at word 2 at the clk_dp reset: CRC word
+       203d, the inverted CRC of the words sent is dfc2; words not zero:
+       none`` and the same for the other two resets, ``6307 passed, 3
+       failed``
+   * - top-level ``reset_dp_cut``
+     - the reset bridge of the beam crossing fed from ``rst_dp`` three
+       ``clk_dp`` cycles late (copy of ``rtl/outlink/beam_output_core.sv``,
+       commit d8907e0)
+     - ``index 5b06ab, on the pins at word 4 at the clk_dp reset: ... words
+       not zero: 19 20 21``, word 17 and words 22 and 23 after the other two
+       resets, ``6307 passed, 3 failed``
    * - ``scripts/ooc/telemetry_ooc.sh``
      - the sampler's mark taken from a 32-bit index compare (before commit
        07132cc)

@@ -271,13 +271,14 @@ module tb_beam_rx (
   endtask
 
   // +dp_cut_frames: the frame on the pins when clk_dp is reset must be
-  // completed with zero words and the inverted CRC of the words sent. A
-  // reset counts when it comes while word 0 to word CRC - 16 is on the pins,
-  // so that the reset reaches the framer before the CRC word whatever its
-  // path; words from 12 after the one on the pins must be zero. Every reset
-  // of the run must count, or the run does not reach the case.
-  localparam int CUT_MARGIN_WORDS = 16;
-  localparam int ZERO_FROM_WORDS = 12;
+  // completed with zero words and the inverted CRC of the words sent. The
+  // word on the pins is that of the first bit sampled after the reset, and
+  // the words from 15 after it must be zero, the bound of the specification
+  // (Beam output link, Framer). A reset counts when it comes while word 0 to
+  // word CRC - 16 is on the pins, so that at least one zero word is checked.
+  // Every reset of the run must count, or the run does not reach the case.
+  localparam int ZERO_FROM_WORDS = 15;
+  localparam int CUT_MARGIN_WORDS = ZERO_FROM_WORDS + 1;
   bit cut_check = 1'b0;
   int dp_resets_taken = 0;
   int cut_pending_word = -1;

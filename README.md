@@ -197,18 +197,16 @@ Every missed target, failing test and part not yet built, with its reason.
     `clk_ctl` reset alone the next unscheduled telemetry mark comes
     2 to the power `TELEMETRY_SHIFT` periods after the crossing leaves reset, not
     after the previous mark, which no test covers.
-14. **Top-level known misses.** Eight scenarios fail on the RTL and are
+14. **Top-level known misses.** Seven scenarios fail on the RTL and are
     listed in `tests/top/known_misses.txt`. A re-anchor 8 to 16 samples
     earlier plays frames J to J + m - 8 without sending them
     (`late_a_earlier_8`, `late_a_earlier_12`, `late_a_earlier_16`). A link
     whose request is measured while a new schedule is pending, after a
     `clk_dp` reset (`reset_dp_relock`) or when both links return at a new
     delay (`both_earlier_6`), is refused and joins about 48 samples after
-    the other. A frame cut by a `clk_dp` reset ends with a zero CRC word
-    and `OUT_ERRORS` does not count it (`reset_dp_cut`). A `clk_ctl` reset
-    counts a `LINK_DROP` of each link (`reset_ctl_alarms`). Writes to the
-    link and timebase registers return the register as the result's data
-    (`write_results`).
+    the other. A `clk_ctl` reset counts a `LINK_DROP` of each link
+    (`reset_ctl_alarms`). Writes to the link and timebase registers return
+    the register as the result's data (`write_results`).
 
 ## Layout
 

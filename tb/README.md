@@ -287,13 +287,15 @@ case makes the reset with an `E` line, whose retry comes 20 µs after the
 oscillator restarts, and reads no `BUS_TIMEOUTS` itself.
 
 With `+dp_cut_frames`, `tb_probes.sv` takes the time of every `clk_dp`
-reset from the domain's reset synchronizer. A reset counts when word 0 to
-word CRC - 16 of a frame is on the pins then, so that it reaches the framer
-before the CRC word on any path of up to 12 words. That frame must be complete, its words from
-12 after the one on the pins to the CRC word zero and its CRC word the
-inverted CRC of the words sent. The run fails unless every `clk_dp` reset
-counts, and cases place them with `D` lines. `OUT_ERRORS` is then read
-against the model's one frame per reset.
+reset from the rising output of the domain's reset synchronizer, and the
+word on the pins is that of the first bit sampled after it. The frame on
+the pins must be complete, its words from 15 after that word to the CRC
+word zero, the bound of the design specification (Beam output link,
+Framer), and its CRC word the inverted CRC of the words sent. A reset
+counts when word 0 to word CRC - 16 is on the pins, so that at least one
+zero word is checked. The run fails unless every `clk_dp` reset counts,
+and cases place them with `D` lines. `OUT_ERRORS` is then read against the
+model's one frame per reset.
 
 With `+reanchor_gap` the run fails at every change of `ANCHOR_EPOCH` in a
 frame with a good CRC whose index is not 18 after the last frame of the
