@@ -3,10 +3,10 @@ Resources
 
 The whole image was synthesized by ``scripts/synth.sh 12`` and packed into
 the LFE5U-85F with the full pin file by ``scripts/pack.sh 12`` in CI on a
-clean clone of commit 7c25acc, whose RTL is that of commit 7934c9a. The
+clean clone of commit ef5eccd, whose RTL is that of commit b844d59. The
 packer's counts are the measured use of the image.
 
-.. list-table:: Whole image, 12 beams, RTL of commit 7934c9a
+.. list-table:: Whole image, 12 beams, RTL of commit b844d59
    :header-rows: 1
 
    * - Resource
@@ -15,14 +15,14 @@ packer's counts are the measured use of the image.
      - Share
      - Requirements' table
    * - LUT4 (``TRELLIS_COMB``)
-     - 71,372
+     - 71,262
      - 83,640
-     - 85.3 %
+     - 85.2 %
      - 51,400
    * - flip-flops
-     - 57,829
+     - 57,967
      - 83,640
-     - 69.1 %
+     - 69.3 %
      -
    * - LUT RAM write ports
      - 2,165

@@ -18,6 +18,30 @@ scripts/run_top_tests.sh full
 Run at commit 06b6fcd with no uncommitted change under `rtl/`, `tb/` or
 `model/`, on one core while the machine carried other work.
 
+## Rerun at b844d59
+
+The same command on a clean clone of commit ef5eccd, whose RTL is that of
+b844d59: timed commands checked against a sample that starts during the
+check, the gain pending state ended by either crossing first, the tone
+reports held until the solve ends, the output link sending frames from J
+after an earlier re-anchor and finishing a frame cut by a `clk_dp` reset
+with its inverted CRC, the timebase deciding requests while a new
+schedule is pending, write results of 0 and the link-state synchronizer
+without a reset. The run shared the machine with nine place-and-route runs.
+
+```
+case .../full_convergence: 126500 and 126500 link frames, 105045 expected beam frames, 1046 host transactions, timeout 31086089 ns
+beam link: 126298 frames received, 21253 before the first expected index, 0 after the last
+beam link: latency 1453662.1 to 1453663.0 ps, 0 frames with PROVISIONAL not timed
+  beam frame compare         105045   passed 0        failed
+  beam frame CRC             126298   passed 0        failed
+  latency                    105045   passed 0        failed
+  frame spacing              126297   passed 0        failed
+  host transactions          2098     passed 0        failed
+596328 passed, 0 failed
+scenarios: 1 run, 0 failed; known misses: 0 still failing, 0 now passing; 972 s
+```
+
 ## Rerun at c37eead
 
 The same command on a worktree of commit 5c0ae89, whose RTL is that of
