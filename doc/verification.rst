@@ -1288,10 +1288,9 @@ checks the pin table of the specification against the package database,
 the top-level ports and the LPF. The routed delays of the clock crossings
 are read as the section Clock-domain crossings states.
 
-The whole image has not yet completed routing on speed grade 8. Router2
-did not converge on it, and runs with router1 are under way. The
-utilization of the image is therefore the pack figure of the section
-Resources.
+The runs and their outcome on speed grade 8 are recorded in
+``runs/pnr_grade8``. The utilization of the image is the pack figure of the
+section Resources.
 
 Checks seen to fail
 ===================

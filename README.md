@@ -124,8 +124,9 @@ Every missed target, failing test and part not yet built, with its reason.
    of routing. The last sign-off is run R at 8f33238. Router2 converges on
    no placement of this design, and router1 takes 40 to 57 minutes a seed.
 4. **Resource use above the requirements' estimates.** The image packs at
-   71,372 LUT4 (85.3 %), 57,829 flip-flops, 105 block RAMs and 112
-   multipliers at commit 7934c9a against the requirements' 51,400 LUTs.
+   71,262 LUT4 (85.2 %), 57,967 flip-flops, 105 block RAMs and 112
+   multipliers at the RTL of commit b844d59 against the requirements'
+   51,400 LUTs.
    The adaptation unit takes 7,866 LUT cells against 2,500 (its cause is
    recorded in its section), calibration with the tone estimator 4,251
    against 3,000 (the bit-serial solve's wide operands), control,
