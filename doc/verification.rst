@@ -757,6 +757,14 @@ and adapting (``tests/cases/full_convergence.json``).
      - 06b6fcd
      - 105,045 beam frames compared, 596,731 passed, 0 failed, latency
        1,453.7 ns, 473 s (``runs/full_sim``)
+   * - short, 50 scenarios
+     - cf3ea19
+     - 943,653 passed, 0 failed, no known miss, 912 s in the CI lane on a
+       clean clone, with the RTL of b844d59
+   * - full
+     - ef5eccd
+     - 105,045 beam frames compared, 596,328 passed, 0 failed, 972 s, with
+       the RTL of b844d59 (``runs/full_sim``)
 
 .. list-table:: New scenarios on the RTL of 5da2fab, before the mends
    :header-rows: 1

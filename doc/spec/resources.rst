@@ -55,8 +55,9 @@ The engine with the decision-directed loop, out of context at commit
 block RAMs here, so twelve of them would add about 13,600 LUT4 and 60
 block RAMs, and the image would need about 84,700 LUT4 at 12 beams and
 89,200 at 13, before the adaptation unit's loop update, against the
-device's 83,640. The image at 85 % already fails to place on the committed
-floorplan (run S of ``runs/pnr_grade8``). The loop therefore needs shared
+device's 83,640. At 85 % the image places, but router1 takes over two
+hours a seed and grade 8 is not yet met (runs T and U of
+``runs/pnr_grade8``). The loop therefore needs shared
 logic between engines and smaller units before it can be integrated, and
 the 13-beam total is projected, not measured, for that image.
 

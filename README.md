@@ -49,6 +49,11 @@ images with their boot addresses (`make images`), the flash unit's long
 cases (`make test-unit-long`) and the engine's equivalence check against
 an earlier revision (`make engine-equivalence`).
 
+`scripts/floorplan/clock_targets.py` sets the clock targets again on a
+placement read back with `--no-pack --no-place`, for routing a placement
+apart from its placement run. No make target uses it; it was last run at
+commit 8c8969c (runs L1 and L2 of `runs/pnr_grade8`).
+
 ## Status
 
 Figures name the commit and the run record they come from. The last RTL
@@ -57,18 +62,18 @@ change is commit b844d59; the flow, tests and documents changed after it.
 | Requirement | State | Figure and where it comes from |
 |---|---|---|
 | Whole function at full size: 32 elements, 12 beams, both element links, calibration with its tone estimator and gain solve, beam link, Ethernet register bus, snapshot, telemetry, supervision, flash update | built, with the adaptive loop of the previous revision | every unit in `rtl/top/wairoa_top.sv`. The engines and the adaptation unit carry the pilot-reference loop, not the decision-directed loop that the specification now gives (known issue 1); telemetry's element powers, calibration windows and beam records are sent as zero (known issue 5) |
-| Bit-exact model defines every beam frame; RTL matches it at the pins | met for the short scenarios and one full-length run, with the RTL's pilot loop | 49 short scenarios and the known miss `reset_dp_cut`, 937,343 checks, 0 failed outside it, in CI on a clean clone of commit ef5eccd; `reset_dp_cut` passes with the specified bound of commit 3aea73d (`doc/verification.rst`). Among them every clock domain reset alone while beams adapt, clock-stopping link outages, re-anchors up to 16 samples earlier, timed commands naming the next sample in every `clk_ctl` cycle of the period, the tone windows and their reports during a solve, telemetry record by record, supervision with a PLL lock loss, the snapshot read-out with seeds committed from it, and a flash update with its reboot pulse; full-length convergence scenario (200 pilot symbols, 32 elements, 12 beams), 105,045 frames compared, 596,328 checks, 0 failed at the RTL of b844d59 (`runs/full_sim/README.md`) |
+| Bit-exact model defines every beam frame; RTL matches it at the pins | met for the short scenarios and one full-length run, with the RTL's pilot loop | 50 short scenarios, 943,653 checks, 0 failed and no known miss in CI on a clean clone of commit cf3ea19 (`doc/verification.rst`). Among them every clock domain reset alone while beams adapt, clock-stopping link outages, re-anchors up to 16 samples earlier, timed commands naming the next sample in every `clk_ctl` cycle of the period, the tone windows and their reports during a solve, telemetry record by record, supervision with a PLL lock loss, the snapshot read-out with seeds committed from it, and a flash update with its reboot pulse; full-length convergence scenario (200 pilot symbols, 32 elements, 12 beams), 105,045 frames compared, 596,328 checks, 0 failed at the RTL of b844d59 (`runs/full_sim/README.md`) |
 | Latency from the later element link's pins to the beam pins at most 2 µs and constant | met in simulation | first bit to first bit 1,451 to 1,457 ns against the specification's 1,464.84 ± 40.7 ns in every scenario, so the last bit leaves about 1.70 µs after the first (`runs/bringup/README.md`); identical after resets of each domain, a relock with another skew and a re-anchor (`tests/unit/relock`, `tests/unit/rephase`, `reset_*` scenarios) |
 | One link drops: other link and all beams continue, dropped link zeroed, weights held; rejoin within 10 ms, links up to 16 samples apart | met in simulation | `crc_drop`, `skew_16_errors`, `late_b_0` to `late_b_16`, `rejoin_adapt`, and `outage_adapt` and `outage_a_adapt` (either link's forwarded clock stopped while beams adapt) bit-exact; rejoin 11.9 to 13.3 µs after the frames return (`tests/unit/relock`) |
 | Convergence: every beam within 1.5 dB of the optimum SINR after 200 pilot symbols | **met by the bit-exact model, not by the RTL** | decision-directed loop in the model: 144 of 144 verdict beams (worst 0.84 dB) and 144 of 144 beams of three held-out geometries (worst 1.11 dB) at commit 33073fa, floating-point copy within 0.081 dB (`runs/convergence/README.md`). The RTL's pilot loop gave 0 of 144 (`runs/convergence/attempts.md`) |
 | Each unit alone about a third faster than its clock on grade 8 (131 MHz for `clk_dp` units) | met | beam engine 147.7 to 163.0 MHz (2705da4); adaptation unit 223.2 and 205.0 MHz `clk_dp`, 136.6 and 135.3 MHz `clk_ctl` (0cc95df); calibration with the tone estimator 133.2 to 143.5 MHz `clk_dp`, 135.9 to 153.8 MHz `clk_ctl` (5f30e22), and 142.6 and 133.7 MHz on seed 1 after the tone report fix (c8c6dd9); telemetry sampler 174.3 and 161.3 MHz (07132cc); link receiver 172.6 to 184.7 MHz (8ce5a13); output link 215.8 and 210.8 MHz `clk_dp`, 189.4 and 190.7 MHz `clk_out` at 12 and 13 beams (212561b); Ethernet port 171.0 to 181.3 MHz (6ab97c8); snapshot buffer 184.0 to 198.7 MHz `clk_eth` (figures in each unit's section of the specification) |
-| Every clock met on grade 8 with real I/O | **not shown at the last RTL commit** | run R (`make pnr`, commit 8f33238) met every clock with no hold violation on all four seeds, smallest slack +0.36 ns; since then the tone estimator, telemetry and supervision took the image from 64,466 to 71,372 LUT4, and the committed floorplan no longer places it: the static placer's strict legalisation did not finish in 48 minutes with the link receivers held to their region, and two other floorplans placed but were stopped in a congested routing (run S, `runs/pnr_grade8/README.md`); known issue 3 |
+| Every clock met on grade 8 with real I/O | **not met at the last RTL commit** | run T (`make pnr` at ef5eccd, RTL of b844d59, 85.2 % of the LUTs) routed all four seeds with no hold violation: seed 1 meets every clock but `clk_out` (110.67 MHz against 122.88), seeds 2 to 4 miss `clk_out` (105.05 to 112.08 MHz) and `clk_la` (113.07 to 122.68 MHz); the `clk_out` misses come from framer LUTs placed 30 to 40 rows from the framer, which the floorplan of 5bd9eed holds by the beam pins: its one routed seed (run U, seed 3) meets `clk_out` at 133.48 MHz but misses `clk_la` at 115.09 MHz; last sign-off run R at 8f33238 (`runs/pnr_grade8/README.md`); known issue 3 |
 | I/O timing | closed on assumed figures | specification section I/O timing: RGMII receive closes with the PHY's receive clock delay off on an assumed 2.0 ns receive clock insertion (margins 1.045 and 0.753 ns on grade 8); the element link inputs close by the trained input delay on an assumed 25 ps tap and an eye of 16 taps or more; both are to be measured at board bring-up (known issue 8) |
 | Grade 7 closure, 13-beam release | not started | the RTL takes `NUM_BEAMS` 13, and lint, synthesis and two short scenarios run at 13 beams; the link receiver alone reaches 157.0 to 163.7 MHz on grade 7 (8ce5a13) |
 | Every port has its pin and I/O standard | met | 65 pins in `constraints/wairoa.lpf` from `scripts/pins/pinplan.py`, checked by `pinplan.py --check` and by packing without `--lpf-allow-unconstrained` |
 | Golden-image fallback | built and packed, not checked on a device | flash update unit, `flash_update` scenario against a flash model at the pins up to the reboot pulse; `make images` routes the golden and the update image and packs them compressed with their boot addresses, 1,635,102 and 1,637,240 bytes in 2 MiB regions (`runs/images/README.md`) |
 | Protocols model-checked before RTL | met | `make model`: host protocol 1,487,471 states; weight commit, updated for the preloaded shadow bank, 9,433,344 states in 118 s; no error, broken variants caught (`protocol/README.md`) |
-| CI near twenty minutes | met | `bash .ci/run` on a clean clone of commit 6031916 on an otherwise idle 15-core machine: 8 stages passed in 751 s; 1,332 s at commit 7c25acc with six cores while eight place-and-route runs shared the machine; four lanes side by side (`Makefile`, target `ci`) |
+| CI near twenty minutes | met | `bash .ci/run` on a clean clone of commit cf3ea19: 8 stages passed in 934 s while six place-and-route runs shared the 15-core machine (top-level lane 912 s); 751 s at 6031916 on an otherwise idle machine; four lanes side by side (`Makefile`, target `ci`) |
 
 ## Known issues
 
@@ -107,22 +112,22 @@ Every missed target, failing test and part not yet built, with its reason.
    stage that the plan gave, because the accelerated restart lost up to
    2.5 dB in the outage runs (design review A5). Record:
    `runs/convergence/README.md`.
-3. **Grade 8 closure not shown at the last RTL commit.** At 85.3 % of the
-   LUTs the committed floorplan does not place: the static placer's strict
-   legalisation did not finish within 48 minutes on four seeds while the
-   link receivers, the timebase and the link reset copies are held to
-   columns 2 to 24, next to the calibration unit that the tone estimator
-   enlarged. Without that region it placed in about 7 minutes but the link
-   logic drifted to the die's centre; with the region widened, or with the
-   calibration unit's hard blocks moved away from the link columns, seeds
-   1 and 2 placed in 10 to 22 minutes, but router1 still had about 200,000
-   overused wires after 10 minutes and was stopped (run S,
-   `runs/pnr_grade8/README.md`). Two
-   seeds routed at commit 6ab97c8, before the tone estimator and telemetry
-   were merged: seed 1 met every clock, seed 4 missed `clk_dp` by 0.555 ns
-   and `clk_out` by 1.499 ns on reset-bridge flag paths with 8.6 to 9.7 ns
-   of routing. The last sign-off is run R at 8f33238. Router2 converges on
-   no placement of this design, and router1 takes 40 to 57 minutes a seed.
+3. **Grade 8 not met at the last RTL commit.** Run T (`make pnr` at
+   ef5eccd, RTL of b844d59, 85.2 % of the LUTs, calibration's hard blocks
+   moved right of the link columns) routed all four seeds, router1 taking
+   126 to 145 minutes a seed (42 to 50 in run R). Seed 1 meets every clock but `clk_out`, 110.67 MHz against 122.88
+   (-0.90 ns), on one framer LUT placed 40 rows from the framer because it
+   also enables a counter read from `clk_ctl`; seeds 2 to 4 miss
+   `clk_out` the same way (-0.78 to -1.38 ns) and `clk_la` on the link
+   receiver's word alignment (-0.01 to -0.71 ns). No seed has a hold
+   violation. Run U (commit 5bd9eed) holds the
+   `clk_out` side of the output link with the collector by the beam pins:
+   its seed 3 meets `clk_out` (133.48 MHz, +0.65 ns) and every other clock
+   but `clk_la` (115.09 MHz, -0.55 ns); seeds 1 and 2 had not finished
+   routing after about two hours and seed 4 had not legalised when the
+   runs were stopped. The fill is what makes routing slow, and the link
+   receiver's alignment logic is the next cause to remove. The last
+   sign-off is run R at 8f33238 (`runs/pnr_grade8/README.md`).
 4. **Resource use above the requirements' estimates.** The image packs at
    71,262 LUT4 (85.2 %), 57,967 flip-flops, 105 block RAMs and 112
    multipliers at the RTL of commit b844d59 against the requirements'

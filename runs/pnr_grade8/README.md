@@ -6,10 +6,12 @@ CABGA381, speed grade 8, against the clock table of the specification
 committed seed (seed 1, the first of `make pnr`) and on at least one of three others, with no allow-fail or
 allow-unconstrained option. Runs are named by letter in the table of runs.
 
-Run S, on the image with the tone estimator, telemetry and supervision
-(RTL of commit 7934c9a, 85.3 % of the LUTs), has no routed result: the
-committed floorplan does not legalise at that fill, and the settings that
-did place had not finished routing. Run R (commit 8f33238, `scripts/pnr.sh
+Run T, on the RTL of commit b844d59 (85.2 % of the LUTs), routed all
+four seeds with no hold violation, but every seed misses `clk_out` by
+0.78 to 1.38 ns and seeds 2 to 4 also miss `clk_la`; seed 1 meets every
+other clock. Grade 8 is therefore not signed off at that RTL. Run U
+holds the cause of the `clk_out` misses; see its section for how far it
+came. Run S, one RTL change earlier, had no routed result. Run R (commit 8f33238, `scripts/pnr.sh
 12 8 1 2 3 4`, `make pnr`) meets the rule on all four seeds: every clock met with no hold violation, the
 smallest slack +0.36 ns (`clk_out`, seed 4). Run Q, one RTL change
 earlier, met on three seeds of four. The runs before them show how the
@@ -76,6 +78,9 @@ from RTL changes of other units between the two commits.
 | P | 2444874 | as O, engine swap check and host port cut to fewer logic levels, link reset copies in the link region | router1 | 1, 2, 3, 4 | all routed; seed 3 meets every clock, seeds 1, 2 and 4 miss `clk_lb` by 0.02 to 0.35 ns; see Run P |
 | Q | 107947a | as P, link receiver verdict registered | router1 | 1, 2, 3, 4 | all routed; seeds 1, 3 and 4 meet every clock, seed 2 misses `clk_out` by 0.22 ns; see Run Q |
 | R | 8f33238 | as Q, link delay state register and the idle-word step | router1 | 1, 2, 3, 4 | all routed; every seed meets every clock, no hold violation; see Run R |
+| S | 7934c9a | as R, and variants of the link region and calibration sites | router1 | 1 to 4 | committed floorplan does not legalise; other settings placed, routing stopped while congested; see Run S |
+| T | ef5eccd (RTL of b844d59) | as R, calibration's hard blocks right of the link columns | router1 | 1, 2, 3, 4 | all routed in 126 to 145 minutes, no hold violation; every seed misses `clk_out` (105.05 to 112.08 MHz), seeds 2 to 4 also `clk_la`; seed 1 meets every other clock; see Run T |
+| U | 5bd9eed (RTL of b844d59) | as T, clk_out side of the output link held with the collector | router1 | 1, 2, 3, 4 | seed 3 routed: `clk_out` met (133.48 MHz), `clk_la` missed (115.09 MHz); seeds 1 and 2 still routing and seed 4 still legalising when stopped; see Run U |
 
 Run B is `scripts/pnr.sh 12 8 1 2 3`. Runs E to M add
 `--pre-place scripts/floorplan/anchors.py` (its committed form is the plan
@@ -568,20 +573,99 @@ reset logic and the far domain's synchronizer and is placed between them.
 
 ![placement of run S, link region left out, seed 1](placement_7934c9a_nolinks_seed1.png)
 
+## Run T: the fixes of b844d59 with calibration moved
+
+Commit b844d59 changes the timed command check, the calibration unit's
+pending state and tone reports, the output link's re-anchor and
+`clk_dp` reset handling, the timebase's decisions while a schedule is
+pending and the write results; packing gives 71,262 LUT4 (85.2 %), 57,967
+flip-flops, 2,165 LUT RAM write ports, 105 block RAMs and 112
+multipliers. Commit ef5eccd moves the calibration unit's multipliers to
+row 10, columns 20 to 30, and its block RAMs to row 22, column 26, the
+setting of run S that legalised. `scripts/pnr.sh 12 8 1 2 3 4` was run on
+a worktree of that commit, beside five other place-and-route runs, so
+every seed had its own core but the machine was loaded.
+
+Every seed legalised and placed in 14 to 16 minutes of annealing. Router1
+took 126 to 145 minutes a seed, against 42 to 50 in run R, and its rate
+fell from about 1,000 to about 20 arcs a second as the congestion grew.
+The same floorplan on the RTL of 5da2fab (seed 1, run beside it) routed
+in 160 minutes with `clk_la` 122.35 and `clk_out` 109.78 MHz.
+
+| Seed | `clk_dp` | `clk_ctl` | `clk_out` | `clk_la` | `clk_lb` | `clk_eth` | RGMII receive | Hold violations |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 109.61 (+1.05) | 66.50 (+5.31) | **110.67 (-0.90)** | 123.55 (+0.04) | 133.58 (+0.65) | 141.08 (+0.91) | 181.39 (+2.49) | 0 |
+| 2 | 107.71 (+0.89) | 77.96 (+7.52) | **105.05 (-1.38)** | **113.07 (-0.71)** | 134.30 (+0.69) | 141.78 (+0.95) | 176.15 (+2.32) | 0 |
+| 3 | 101.01 (+0.27) | 66.77 (+5.37) | **110.90 (-0.88)** | **114.74 (-0.58)** | 126.79 (+0.25) | 147.28 (+1.21) | 165.89 (+1.97) | 0 |
+| 4 | 110.50 (+1.12) | 70.89 (+6.24) | **112.08 (-0.78)** | **122.68 (-0.01)** | 135.19 (+0.74) | 139.88 (+0.85) | 158.05 (+1.67) | 0 |
+
+`scripts/pnr_summary.py` fails every seed (`seed 1: clk_out reaches
+110.67 MHz, below 122.88 MHz`). Seed 1 misses on one path, in which a
+framer LUT sits 40 rows from the framer:
+
+    routing  3.25  4.62 Net output_link.core.framer.toggle_bad_LUT4_Z_D[3] (118,26) -> (91,66)
+    logic    0.18  4.80 Source output_link.core.framer.toggle_bad_LUT4_Z.F
+    routing  3.26  8.06 Net output_link.core.clear_rx.rst_seen_LUT4_A_Z_LUT4_Z_C[2] (91,66) -> (116,25)
+    1.24 ns logic, 7.80 ns routing
+
+The LUT forms the phase-error term, which sets the framer's alarm and
+enables the phase-error count of `OUT_ERRORS`. The counters are read from
+`clk_ctl` through a crossing, so the placer sees no timed path to their
+reader and still pulls the LUT towards it; seeds 2 to 4 miss on the
+same pattern with the missing-frame term (`missing_LUT4_Z` at columns 74,
+89 and 81, row 57). The `clk_la` misses are the link receiver's word
+alignment, seven LUT levels spread over rows 20 to 39 of the link
+region, the path that known issue 7 names.
+
+![placement of run T, seed 1](placement_b844d59_seed1.png)
+
+## Run U: the clk_out side held by the beam pins
+
+Commit 5bd9eed adds the framer, the crossing FIFO's read side and the
+`clk_out` receivers of the output link to the collector's region
+(columns 100 to 124, rows 14 to 40), against the cause of every
+`clk_out` miss of run T. The netlist is that of run T, and `scripts/pnr.sh 12 8 1 2 3 4` ran on a
+worktree of 5bd9eed beside run T.
+
+The region made legalisation harder. Seeds 1 to 3 finished their strict
+legalisation in about 15 minutes, but seed 4 was still in it after 2
+hours 40 minutes and was stopped. Seed 3 routed in 134
+minutes. Seed 2 had 16,184 arcs left after 122 minutes of routing and
+gained only a few arcs a second, and seed 1 had 107,460 left after 127
+minutes with batches of 1,000 iterations taking four minutes; both were
+stopped.
+
+| Seed | `clk_dp` | `clk_ctl` | `clk_out` | `clk_la` | `clk_lb` | `clk_eth` | RGMII receive | Hold violations |
+|---|---|---|---|---|---|---|---|---|
+| 3 | 100.94 (+0.27) | 66.08 (+5.21) | 133.48 (+0.65) | **115.09 (-0.55)** | 125.71 (+0.18) | 146.48 (+1.17) | 180.25 (+2.45) | 0 |
+
+`clk_out` is met with +0.65 ns, where every seed of run T missed it by
+0.78 ns or more, and its worst path is now a reset copy, not the framer.
+The miss left is `clk_la`, the link receiver's word alignment, whose
+result register sits 23 rows from the alignment logic:
+
+    routing  0.92  6.06 Net link_a.aligned_frame_PFUMX_Z_2_C0[3] (3,35) -> (3,24)
+    routing  0.32  6.56 Net link_a.aligned_word_PFUMX_Z_6_C0[4] (3,24) -> (3,24)
+    routing  1.94  8.69 Net link_a.aligned_word[15] (3,24) -> (8,47)
+    1.67 ns logic, 7.02 ns routing
+
+No seed of run U meets every clock, so grade 8 is not signed off.
+
+![placement of run U, seed 3](placement_5bd9eed_seed3.png)
+
+
 ## What follows
 
-1. A floorplan that legalises at this fill: the calibration unit's logic
-   kept out of the link receivers' columns, and the link region sized
-   from the cells it holds, tried on one seed before four.
-2. The reset bridge's flag held local to its own reset logic, with a
-   separate launch register towards the far domain, against the flag paths
-   of run S and of seed 4 at 6ab97c8.
-3. Less logic: the adaptation unit at 7,866 LUT cells and the calibration
-   solve at about 1,600 LUT4 are the largest shares above their estimates,
-   and the loop engine needs sharing between engines before it can be
-   integrated at all.
-4. The output framer held in the collector's region by the beam pins,
-   against seed 2's `clk_out` miss of run Q.
+1. Run U, or its floorplan on a seed that routes, to the end: the framer
+   held by the beam pins removes the `clk_out` misses of run T.
+2. The link receiver's word alignment in fewer LUT levels or a smaller
+   region, against the `clk_la` misses of seeds 2 and 4 of run T.
+3. Less logic, so that router1 does not take two hours a seed: the
+   adaptation unit at 7,866 LUT cells, the calibration solve and the
+   engines' LUT RAM and carry chains are the largest shares.
+4. The reset bridge's flag held local to its own reset logic, with a
+   separate launch register towards the far domain (the flag paths of
+   run S and of seed 4 at 6ab97c8); none of run T's seeds missed on it.
 5. Grade 7 at unchanged rates, and the I/O timing of the element links and
    RGMII receive, which close only on assumed figures.
 
