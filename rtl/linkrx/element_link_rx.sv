@@ -82,32 +82,34 @@ module element_link_rx (
   // nibble history, oldest bit leftmost
   logic [3:0]  current  [5];
   logic [3:0]  previous [5];
-  logic [3:0]  frame_older;
 
   always_ff @(posedge sclk) begin
     for (int lane = 0; lane < 5; lane++) begin
       current[lane]  <= lane_bits[lane];
       previous[lane] <= current[lane];
     end
-    frame_older <= previous[4];
   end
 
-  // marker search at the four bit offsets
-  logic [11:0] frame_history;
-  logic [3:0]  marker_at;
+  // marker search at the four bit offsets; it runs on the history that the
+  // nibble registers take next, so its result is a register and the word
+  // alignment behind it is shorter
+  logic [11:0] history_next;
+  logic [3:0]  marker_next;
   logic        marker_found;
   logic [1:0]  marker_offset;
 
-  assign frame_history = {frame_older, previous[4], current[4]};
+  assign history_next = {previous[4], current[4], lane_bits[4]};
 
-  always_comb begin
+  always_comb
     for (int offset = 0; offset < 4; offset++)
-      marker_at[offset] = (frame_history[7-offset -: 4] == 4'b1111) && !frame_history[8-offset];
-    marker_found  = |marker_at;
-    marker_offset = 2'd0;
+      marker_next[offset] = (history_next[7-offset -: 4] == 4'b1111) && !history_next[8-offset];
+
+  always_ff @(posedge sclk) begin
+    marker_found  <= |marker_next;
+    marker_offset <= 2'd0;
     for (int offset = 3; offset >= 0; offset--)
-      if (marker_at[offset])
-        marker_offset = 2'(offset);
+      if (marker_next[offset])
+        marker_offset <= 2'(offset);
   end
 
   // aligned word; the word in which the marker is found is already word 0
@@ -137,7 +139,6 @@ module element_link_rx (
   logic [15:0] word;
   logic [3:0]  word_frame;
   logic        word_live;
-  logic [4:0]  next_position;
 
   // word position decoded a cycle ahead
   logic        word_first;
@@ -147,8 +148,6 @@ module element_link_rx (
   logic        word_payload;
   logic        word_move;
   logic        judge;
-
-  assign next_position = found ? 5'd0 : position;
 
   always_ff @(posedge sclk)
     if (link_reset) begin
@@ -168,12 +167,12 @@ module element_link_rx (
       word          <= aligned_word;
       word_frame    <= aligned_frame;
       word_live     <= state != HUNT || found;
-      word_first    <= next_position == 5'd0;
-      word_second   <= next_position == 5'd1;
-      word_crc_span <= next_position <= 5'd25;
-      word_header   <= next_position < 5'd2;
-      word_payload  <= next_position >= 5'd3 && next_position <= 5'd25;
-      word_move     <= next_position == 5'd23;
+      word_first    <= found || position == 5'd0;
+      word_second   <= !found && position == 5'd1;
+      word_crc_span <= found || position <= 5'd25;
+      word_header   <= found || position < 5'd2;
+      word_payload  <= !found && position >= 5'd3 && position <= 5'd25;
+      word_move     <= !found && position == 5'd23;
       judge         <= state != HUNT && !found && position == 5'd26;
       position      <= (position == 5'd29) ? 5'd0 : position + 5'd1;
       if (found) begin
