@@ -1716,9 +1716,9 @@ yet.
        during an operation and the update image build (``IMAGE_REGION``
        1) are not run at the top level
    * - four LUT levels in the link receiver (``scripts/ooc/linkrx_ooc.sh``)
-     - fails with six endpoints at five levels at commit 8ce5a13, and the
-       receiver alone meets 163 MHz on grade 7 on one seed of three
-       (specification section Link framing)
+     - fails with four endpoints at five levels; the receiver alone meets
+       163 MHz on grade 7 on three seeds of three (specification section
+       Link framing)
    * - I/O budgets of the element links and RGMII receive
      - close only on assumed figures (the DELAYF tap, the eye at the
        IDDRX2F, an ``RXC`` insertion of 2.0 ns with the PHY receive delay

@@ -231,8 +231,9 @@ The receiver alone, placed and routed out of context by
 ``scripts/ooc/linkrx_ooc.sh``, gives the following ``clk_la`` figures. The
 aim is 163 MHz, a third above the 122.88 MHz rate. The DELAYF cells are
 replaced by wires there, so the paths to ``LOADN`` and ``MOVE`` are not
-timed. The last column was run at commit 8ce5a13 with
-``scripts/ooc/linkrx_ooc.sh 8 1 2``, ``8 3``, ``7 1`` and ``7 2 3``.
+timed. The third column was run at commit 8ce5a13 and the last at commit
+a217356, each with
+``scripts/ooc/linkrx_ooc.sh 8 1 2 3`` and ``7 1 2 3``.
 
 .. list-table:: Receiver out of context
    :header-rows: 1
@@ -241,22 +242,35 @@ timed. The last column was run at commit 8ce5a13 with
      - Verdict in the judge cycle, seeds 1, 2, 3 (aim 160 MHz)
      - Registered verdict, seeds 1, 2, 3
      - Restart judged after arrival, registered sweep end, seeds 1, 2, 3
+     - Marker searched on the next history, seeds 1, 2, 3
    * - 8
      - 165.3, 160.2, 170.6 MHz
      - 168.9, 177.0, 178.5 MHz
      - 184.7, 172.6, 177.6 MHz
+     - 209.2, 207.9, 203.2 MHz
    * - 7
      - 140.5, 141.0, 138.4 MHz
      - 144.2, 159.4, 158.8 MHz
      - 157.0, 157.6, 163.7 MHz
+     - 184.5, 188.6, 171.7 MHz
    * - LUT4, flip-flops
      - 818, 612
      - 808, 623
      - 827, 786
+     - 783, 788
+
+The marker search runs on the history that the nibble registers take in
+the next cycle, so its found bit and offset are registers in the same
+cycle as the nibbles they describe, and the word flags are decoded from
+the found bit and the position rather than from the next position. The
+aligned word is then three LUT levels deep. In the whole image the old
+search and alignment were seven levels, spread over 23 rows of the link
+region, and missed ``clk_la`` on grade 8 (runs T and U of the grade 8
+record).
 
 The script also counts LUT levels between registers in the synthesized
-netlist and fails above four. At commit 8ce5a13 six endpoints are at five
-levels and none deeper, against 39 before it.
+netlist and fails above four. Four endpoints are at five levels and none
+deeper.
 
 .. list-table:: Endpoints above four LUT levels
    :header-rows: 1
@@ -278,11 +292,14 @@ levels and none deeper, against 39 before it.
    * - retrain decision registered, ``MOVE`` not cleared at a sweep's start
        (it is already low in ``HUNT``)
      - 6
+   * - marker searched on the next history, word flags from the found bit
+       and the position
+     - 4
 
 The count does not fall steadily, because the synthesis maps every path
 for delay and then trades depth for area wherever a path is shorter than
 its longest one, so an edit in one place moves paths elsewhere to five
-levels. The six left are the lock state (three endpoints, through the
+levels. The four left are the lock state (one endpoint, through the
 restart and verdict compares), the tag's good bit (two, the CRC compare
 written with the judge) and the Gray to binary conversion of the slot count
 in ``clk_dp`` (one, a chain of five XOR into the timebase). The tag could
@@ -290,19 +307,12 @@ be written from a registered compare one ``clk_la`` cycle after the pointer
 steps, inside the ``MIN_MARGIN`` of its crossing, which the crossing's
 rule (tag written in the cycle the pointer steps) would then have to state.
 The conversion can be cut only by a register in the pointer crossing,
-which moves the arrival that the timebase measures by a cycle. Further
-attempts, each reverted, gave more endpoints: the drop count compared a
-cycle ahead (31),
-the verdict registered with the CRC compare (43), the conversion split at
-the upper half (26, and 45 with the half kept as a net), and the word flags
-decoded from the registered position (65). With the marker search also made
-a cycle ahead on the next history, the count was six again (another six),
-and grade 7 gave 164.7, 136.8 and 171.5 MHz and grade 8 168.5 MHz on
-seed 1. Every grade 7 path of the kept design runs from the marker search
-through the word position to the word flags, and in the variant the worst
-path had 1.4 to 1.8 ns of routing between two LUTs, so the seeds spread
-more than the change moved them and it was not kept. The script still
-fails, and grade 7 reaches the aim on one seed of three.
+which moves the arrival that the timebase measures by a cycle. Attempts
+that were reverted gave more endpoints: the drop count compared a cycle
+ahead (31), the verdict registered with the CRC compare (43), the
+conversion split at the upper half (26, and 45 with the half kept as a
+net) and the word flags decoded from the registered position (65). The
+script still fails on these four.
 
 The ``DELAY_STATE`` fields and their crossing add 30 LUT4 and 122
 flip-flops (838 and 745). Taken in the cycle of the sweep's end they gave

@@ -66,10 +66,10 @@ change is commit b844d59; the flow, tests and documents changed after it.
 | Latency from the later element link's pins to the beam pins at most 2 µs and constant | met in simulation | first bit to first bit 1,451 to 1,457 ns against the specification's 1,464.84 ± 40.7 ns in every scenario, so the last bit leaves about 1.70 µs after the first (`runs/bringup/README.md`); identical after resets of each domain, a relock with another skew and a re-anchor (`tests/unit/relock`, `tests/unit/rephase`, `reset_*` scenarios) |
 | One link drops: other link and all beams continue, dropped link zeroed, weights held; rejoin within 10 ms, links up to 16 samples apart | met in simulation | `crc_drop`, `skew_16_errors`, `late_b_0` to `late_b_16`, `rejoin_adapt`, and `outage_adapt` and `outage_a_adapt` (either link's forwarded clock stopped while beams adapt) bit-exact; rejoin 11.9 to 13.3 µs after the frames return (`tests/unit/relock`) |
 | Convergence: every beam within 1.5 dB of the optimum SINR after 200 pilot symbols | **met by the bit-exact model, not by the RTL** | decision-directed loop in the model: 144 of 144 verdict beams (worst 0.84 dB) and 144 of 144 beams of three held-out geometries (worst 1.11 dB) at commit 33073fa, floating-point copy within 0.081 dB (`runs/convergence/README.md`). The RTL's pilot loop gave 0 of 144 (`runs/convergence/attempts.md`) |
-| Each unit alone about a third faster than its clock on grade 8 (131 MHz for `clk_dp` units) | met | beam engine 147.7 to 163.0 MHz (2705da4); adaptation unit 223.2 and 205.0 MHz `clk_dp`, 136.6 and 135.3 MHz `clk_ctl` (0cc95df); calibration with the tone estimator 133.2 to 143.5 MHz `clk_dp`, 135.9 to 153.8 MHz `clk_ctl` (5f30e22), and 142.6 and 133.7 MHz on seed 1 after the tone report fix (c8c6dd9); telemetry sampler 174.3 and 161.3 MHz (07132cc); link receiver 172.6 to 184.7 MHz (8ce5a13); output link 215.8 and 210.8 MHz `clk_dp`, 189.4 and 190.7 MHz `clk_out` at 12 and 13 beams (212561b); Ethernet port 171.0 to 181.3 MHz (6ab97c8); snapshot buffer 184.0 to 198.7 MHz `clk_eth` (figures in each unit's section of the specification) |
+| Each unit alone about a third faster than its clock on grade 8 (131 MHz for `clk_dp` units) | met | beam engine 147.7 to 163.0 MHz (2705da4); adaptation unit 223.2 and 205.0 MHz `clk_dp`, 136.6 and 135.3 MHz `clk_ctl` (0cc95df); calibration with the tone estimator 133.2 to 143.5 MHz `clk_dp`, 135.9 to 153.8 MHz `clk_ctl` (5f30e22), and 142.6 and 133.7 MHz on seed 1 after the tone report fix (c8c6dd9); telemetry sampler 174.3 and 161.3 MHz (07132cc); link receiver 203.2 to 209.2 MHz (a217356); output link 215.8 and 210.8 MHz `clk_dp`, 189.4 and 190.7 MHz `clk_out` at 12 and 13 beams (212561b); Ethernet port 171.0 to 181.3 MHz (6ab97c8); snapshot buffer 184.0 to 198.7 MHz `clk_eth` (figures in each unit's section of the specification) |
 | Every clock met on grade 8 with real I/O | **not met at the last RTL commit** | run T (`make pnr` at ef5eccd, RTL of b844d59, 85.2 % of the LUTs) routed all four seeds with no hold violation: seed 1 meets every clock but `clk_out` (110.67 MHz against 122.88), seeds 2 to 4 miss `clk_out` (105.05 to 112.08 MHz) and `clk_la` (113.07 to 122.68 MHz); the `clk_out` misses come from framer LUTs placed 30 to 40 rows from the framer, which the floorplan of 5bd9eed holds by the beam pins: its one routed seed (run U, seed 3) meets `clk_out` at 133.48 MHz but misses `clk_la` at 115.09 MHz; last sign-off run R at 8f33238 (`runs/pnr_grade8/README.md`); known issue 3 |
 | I/O timing | closed on assumed figures | specification section I/O timing: RGMII receive closes with the PHY's receive clock delay off on an assumed 2.0 ns receive clock insertion (margins 1.045 and 0.753 ns on grade 8); the element link inputs close by the trained input delay on an assumed 25 ps tap and an eye of 16 taps or more; both are to be measured at board bring-up (known issue 8) |
-| Grade 7 closure, 13-beam release | not started | the RTL takes `NUM_BEAMS` 13, and lint, synthesis and two short scenarios run at 13 beams; the link receiver alone reaches 157.0 to 163.7 MHz on grade 7 (8ce5a13) |
+| Grade 7 closure, 13-beam release | not started | the RTL takes `NUM_BEAMS` 13, and lint, synthesis and two short scenarios run at 13 beams; the link receiver alone reaches 171.7 to 188.6 MHz on grade 7 (a217356) |
 | Every port has its pin and I/O standard | met | 65 pins in `constraints/wairoa.lpf` from `scripts/pins/pinplan.py`, checked by `pinplan.py --check` and by packing without `--lpf-allow-unconstrained` |
 | Golden-image fallback | built and packed, not checked on a device | flash update unit, `flash_update` scenario against a flash model at the pins up to the reboot pulse; `make images` routes the golden and the update image and packs them compressed with their boot addresses, 1,635,102 and 1,637,240 bytes in 2 MiB regions (`runs/images/README.md`) |
 | Protocols model-checked before RTL | met | `make model`: host protocol 1,487,471 states; weight commit, updated for the preloaded shadow bank, 9,433,344 states in 118 s; no error, broken variants caught (`protocol/README.md`) |
@@ -143,11 +143,12 @@ Every missed target, failing test and part not yet built, with its reason.
    that the Telemetry section specifies. The output link's three counter
    words are zero too.
 6. **Grade 7 and the 13-beam release not started.** The link receiver
-   alone meets 163 MHz on grade 7 on one seed of three (157.0 to
-   163.7 MHz); the adaptation unit's `clk_ctl` reaches 118.9 and 115.0 MHz
+   alone meets 163 MHz on grade 7 on three seeds of three (171.7 to
+   188.6 MHz at a217356); the adaptation unit's `clk_ctl` reaches 118.9 and 115.0 MHz
    on grade 7, above its 49.152 MHz clock but below the script's 131 MHz.
 7. **Link receiver:** its four-LUT-level check (`scripts/ooc/linkrx_ooc.sh`)
-   fails with 6 endpoints at five levels (39 before commit 8ce5a13); a
+   fails with 4 endpoints at five levels at a217356 (the lock state, the
+   tag's good bit and the slot count's Gray conversion); a
    retrain started by a burst of bad frames can find a narrowed window;
    after a sweep cut by a reset, `DELAY_STATE` shows the previous sweep's
    tap until the next sweep ends.
