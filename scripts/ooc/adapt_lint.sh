@@ -8,7 +8,7 @@ mkdir -p "$out"
 common="rtl/common/wairoa_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_toggle_rx.sv
         rtl/common/cdc_bus.sv rtl/common/cdc_reset_bridge.sv rtl/calib/timed_command_check.sv"
 adapt="rtl/adapt/adaptation_update.sv rtl/adapt/weight_adaptation.sv"
-calib="rtl/calib/element_calibration.sv"
+calib="rtl/calib/calib_nco_pkg.sv rtl/calib/tone_estimator.sv rtl/calib/tone_solve.sv rtl/calib/element_calibration.sv"
 
 for beams in 12 13; do
   verilator --lint-only -Wall scripts/ooc/unit_lint.vlt --top-module weight_adaptation \
