@@ -320,6 +320,22 @@ module beam_framer #(
     else if (clear_pulse || phase_now || jump)
       alarm <= 1'b0;
 
+  // the counted events are registered first, so that the counters, whose
+  // crossing pulls them towards the clk_ctl reader, hang off a flip-flop
+  // and not off the framer's event logic
+  logic missing_event, phase_event, late_event;
+
+  always_ff @(posedge clk_out)
+    if (rst_out) begin
+      missing_event <= 1'b0;
+      phase_event   <= 1'b0;
+      late_event    <= 1'b0;
+    end else begin
+      missing_event <= missing;
+      phase_event   <= toggle_bad;
+      late_event    <= late;
+    end
+
   always_ff @(posedge clk_out)
     if (rst_out) begin
       frames_sent    <= '0;
@@ -330,13 +346,13 @@ module beam_framer #(
     end else begin
       if (starting)
         frames_sent <= frames_sent + 1'b1;
-      if (missing)
+      if (missing_event)
         frames_missing <= frames_missing + 1'b1;
-      if (toggle_bad)
+      if (phase_event)
         phase_errors <= phase_errors + 1'b1;
       if (active_a && slot_a == 5'(CRC_SLOT) && bad_a)
         frames_bad <= frames_bad + 1'b1;
-      if (late)
+      if (late_event)
         frames_late <= frames_late + 1'b1;
     end
 

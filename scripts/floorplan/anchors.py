@@ -112,14 +112,13 @@ loose = [n for n, _ in hard if n not in placed]
 if loose:
     raise RuntimeError("floorplan: hard blocks without a site: " + ", ".join(loose))
 
-# collector and the clk_out side of the output link by the beam pins; the
-# collector's first register stage stays free to sit between the engines
-# and the collector. Left free, a framer LUT that also enables a counter
-# read from clk_ctl was placed 40 rows away from the framer
+# collector by the beam pins; its first register stage stays free to sit
+# between the engines and the collector. The framer is not held: the static
+# placer ignores regions until it legalises, and the legaliser searched for
+# hours for the framer cells that the global placement had put far away
 if collector_region:
     ctx.createRectangularRegion("collector", 100, 14, 124, 40)
-    pattern = re.compile(r"^output_link\.core\.(collector\.(?!data_near|valid_near)|framer\.|crossing_fifo\.|"
-                         r"restart_rx\.|clear_rx\.|phased_sync)")
+    pattern = re.compile(r"^output_link\.core\.collector\.(?!data_near|valid_near)")
     count = 0
     for name, cell in ctx.cells:
         if pattern.match(name):
