@@ -167,7 +167,7 @@ Timing
 
 The unit without its ODDRX2F cells (``beam_output_core``) was placed and
 routed alone with nextpnr-ecp5 0.11 out of context on the LFE5U-85F,
-grade 8, seed 1, by ``scripts/ooc/outlink_ooc.sh`` at commit 212561b.
+grade 8, seed 1, by ``scripts/ooc/outlink_ooc.sh`` at commit 241a803.
 Each clock was constrained a third above its own rate.
 
 .. list-table::
@@ -181,19 +181,24 @@ Each clock was constrained a third above its own rate.
      - FF
      - LUT RAM
    * - 12
-     - 215.8 MHz
-     - 189.4 MHz
-     - 307.7 MHz
-     - 1,580
-     - 2,160
+     - 207.7 MHz
+     - 170.0 MHz
+     - 336.9 MHz
+     - 1,595
+     - 2,163
      - 40
    * - 13
-     - 210.8 MHz
-     - 190.7 MHz
-     - 265.0 MHz
-     - 1,604
-     - 2,258
+     - 222.1 MHz
+     - 189.4 MHz
+     - 258.0 MHz
+     - 1,618
+     - 2,261
      - 40
+
+The framer registers the missing-frame, phase-error and late events
+before they are counted, because in the whole image the counters are
+pulled towards their ``clk_ctl`` reader and took the event logic with
+them (record Whole image on speed grade 8, run T).
 
 The LUT figures move by about 40 between runs of logically near designs,
 because synthesis maps the decisions differently (1,537 and 1,647 at commit
