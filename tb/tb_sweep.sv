@@ -46,6 +46,7 @@ module tb_timed_sweep (
   int          tone_length = 8;
   int          tone_level = 4096;
   int          tone_delay = 1024;
+  int          phase_parity = -1;
 
   // the sweep gives up once the sample in play reaches end_index
   bit          overdue = 1'b0;
@@ -77,6 +78,49 @@ module tb_timed_sweep (
     while (!overdue && !at_or_after(played, index))
       next_sample();
   endtask
+
+  // The phase of a command is the clk_dp cycle in which it reaches its unit's
+  // timed command check, counted from the cycle of the check's start strobe
+  // (pair 0 of the sample in play) as 0. The clk_ctl edge that sends it
+  // either meets a clk_dp edge or falls half a clk_dp cycle from one, as the
+  // links' start times decide, so a run reaches one parity. The PLL model
+  // puts about one clk_ctl edge in twenty a picosecond ahead of its clk_dp
+  // edge, and the crossing's toggle is then taken a cycle early, so the
+  // phase is measured at the check rather than inferred from the offset.
+  localparam int PERIOD_CYCLES = 24;
+  logic [31:0] in_play = 32'h0;
+  longint      dp_cycle = 0;
+  longint      strobe_cycle [0:2];
+  int          arrival_phase [0:2];
+  int          arrivals [0:2];
+  logic [2:0]  check_strobe;
+  logic [2:0]  check_arrived;
+
+  assign check_strobe = {tb_top.dut.adaptation.hold_check.dp_start, tb_top.dut.calibration.tone_check.dp_start,
+                         tb_top.dut.calibration.apply_check.dp_start};
+  assign check_arrived = {tb_top.dut.adaptation.hold_check.arrived, tb_top.dut.calibration.tone_check.arrived,
+                          tb_top.dut.calibration.apply_check.arrived};
+
+  initial
+    for (int unit = 0; unit < 3; unit++) begin
+      strobe_cycle[unit] = 0;
+      arrival_phase[unit] = -1;
+      arrivals[unit] = 0;
+    end
+
+  always @(posedge clk_dp) begin
+    if (raw_valid === 1'b1 && raw_pair === 4'd0)
+      in_play <= raw_index;
+    for (int unit = 0; unit < 3; unit++) begin
+      if (check_strobe[unit] === 1'b1)
+        strobe_cycle[unit] = dp_cycle;
+      if (check_arrived[unit] === 1'b1) begin
+        arrival_phase[unit] = int'(dp_cycle - strobe_cycle[unit]);
+        arrivals[unit]++;
+      end
+    end
+    dp_cycle++;
+  end
 
   // One bus transfer, held until reg_ready as the bus requires. The bus
   // master's own registers are the forced signals, so it sees the transfer
@@ -145,6 +189,7 @@ module tb_timed_sweep (
   logic [31:0] command_index;
   logic [31:0] command_now;
   logic [1:0]  command_status;
+  int          command_phase;
   int          lead [0:OFFSETS-1];
   bit          selected [0:OFFSETS-1];
   int          order [0:OFFSETS-1];
@@ -152,26 +197,54 @@ module tb_timed_sweep (
   int          latest_offset = -1;
 
   task automatic put_at(input logic [15:0] address, input int offset);
+    int unit;
+    int earlier;
+    unit = address == GAIN_APPLY ? 0 : address == TONE_START ? 1 : 2;
     repeat (offset + 1) begin
       @(posedge clk_ctl);
       #1;
     end
+    earlier = arrivals[unit];
     bus(1'b1, address, command_index);
     command_status = answer_status;
     command_now = answer_data;
+    command_phase = arrival_phase[unit];
+    if (arrivals[unit] != earlier + 1 || command_phase < 0 || command_phase >= PERIOD_CYCLES) begin
+      fail(KIND_TIMED, $sformatf("write of %08x to %04x: %0d arrivals at its timed command check, at %0d cycles after the strobe, one within a sample period expected",
+                                 command_index, address, arrivals[unit] - earlier, command_phase));
+      command_phase = 0;
+    end
   endtask
+
+  // Offset o normally reaches phase 2 o + phase_shift, which the
+  // measurement finds by a vote over its offsets. A phase of the run's
+  // parity that the planned offsets missed through an early capture is
+  // tried again at its offset. The rounding of the clock models' edges
+  // repeats every eight samples, and so does the early capture, so each
+  // retry starts an odd number of samples later.
+  localparam int RETRIES = 3;
+  int          retry_delay = 0;
+  int          phase_shift = 0;
+  int          shift_votes [0:PERIOD_CYCLES-1];
+
+  function automatic int offset_for(input int phase);
+    return ((phase - phase_shift + PERIOD_CYCLES) % PERIOD_CYCLES) / 2;
+  endfunction
 
   task automatic measure(input logic [15:0] address, input string name);
     int steps;
     steps = 0;
     latest_offset = -1;
+    for (int shift = 0; shift < PERIOD_CYCLES; shift++)
+      shift_votes[shift] = 0;
     for (int offset = 0; offset < OFFSETS && !overdue; offset++) begin
       next_sample();
       command_index = played;
       put_at(address, offset);
+      shift_votes[(command_phase - 2 * (offset % (PERIOD_CYCLES / 2)) + PERIOD_CYCLES) % PERIOD_CYCLES]++;
       lead[offset] = int'(command_now - command_index);
-      $display("%0t ps: sweep %s offset %0d naming the sample in play %08x: status %0d, now %08x", $time, name,
-               offset, command_index, command_status, command_now);
+      $display("%0t ps: sweep %s offset %0d phase %0d naming the sample in play %08x: status %0d, now %08x", $time,
+               name, offset, command_phase, command_index, command_status, command_now);
       check(KIND_TIMED, command_status == 2'd2 && lead[offset] >= 0 && lead[offset] < 8,
             $sformatf("%s naming the sample in play %08x answered with status %0d and now %08x, status 2 and now at most 7 samples later expected",
                       name, command_index, command_status, command_now));
@@ -184,6 +257,15 @@ module tb_timed_sweep (
     check(KIND_TIMED, steps == 1,
           $sformatf("%s: the sample in which a command is checked did not step exactly once over %0d successive clk_ctl cycles, so the sweep cannot place the latest arrival",
                     name, OFFSETS));
+    phase_shift = -1;
+    for (int shift = phase_parity; shift < PERIOD_CYCLES && phase_shift < 0; shift += 2)
+      if (shift_votes[shift] > OFFSETS / 2)
+        phase_shift = shift;
+    check(KIND_TIMED, phase_shift >= 0,
+          $sformatf("%s: no phase of the run's parity (%s) is taken by most offsets of the measurement, so the links' start times give the other parity",
+                    name, either(phase_parity == 1, "odd", "even")));
+    if (phase_shift < 0)
+      phase_shift = phase_parity;
     if (latest_offset < 0)
       latest_offset = OFFSETS - 1;
     order_count = 0;
@@ -196,6 +278,7 @@ module tb_timed_sweep (
   endtask
 
   task automatic timed_at(input logic [15:0] address, input int offset);
+    samples(retry_delay);
     next_sample();
     command_index = played + 32'd1 + 32'(lead[offset]);
     put_at(address, offset);
@@ -209,8 +292,9 @@ module tb_timed_sweep (
     command_now = answer_data;
   endtask
 
-  // outcome of every command kind at every offset
+  // outcome of every command kind at every offset, and the phases reached
   int outcome [0:3][0:OFFSETS-1];
+  bit reached [0:3][0:PERIOD_CYCLES-1];
   localparam int NOT_SENT = -1, ACCEPTED_EARLY = 0, ACCEPTED_LAST = 1, LATE_FIRST = 2, LATE_LATER = 3, REFUSED = 4;
 
   // Status 0 carries now with n - now in 1 to 4,194,304, status 2 now at or
@@ -221,8 +305,9 @@ module tb_timed_sweep (
     logic [31:0] ahead;
     ahead = command_index - command_now;
     accepted = 1'b0;
-    $display("%0t ps: sweep %s offset %0d: n %08x, status %0d, now %08x", $time, name, offset, command_index,
-             command_status, command_now);
+    reached[slot][command_phase] = 1'b1;
+    $display("%0t ps: sweep %s offset %0d phase %0d: n %08x, status %0d, now %08x", $time, name, offset,
+             command_phase, command_index, command_status, command_now);
     if (command_status == 2'd0) begin
       check(KIND_TIMED, ahead != 0 && ahead <= 32'd4194304,
             $sformatf("%s naming n = %08x accepted with now = %08x", name, command_index, command_now));
@@ -241,6 +326,27 @@ module tb_timed_sweep (
                                         "")));
       outcome[slot][offset] = REFUSED;
     end
+  endtask
+
+  // Each run declares the parity of the phases that it must reach, so that
+  // one run of each parity places the command in every clk_dp cycle of the
+  // period. Phases of the other parity, reached by a toggle taken a cycle
+  // early, are listed but not required.
+  task automatic check_phases(input int slot, input string name);
+    string missing;
+    string seen;
+    missing = "";
+    seen = "";
+    for (int phase = 0; phase < PERIOD_CYCLES; phase++) begin
+      if (reached[slot][phase])
+        seen = {seen, $sformatf(" %0d", phase)};
+      else if (phase % 2 == phase_parity)
+        missing = {missing, $sformatf(" %0d", phase)};
+    end
+    $display("%0t ps: sweep %s reached the clk_dp phases%s", $time, name, seen);
+    check(KIND_TIMED, missing == "",
+          $sformatf("%s: the %s clk_dp phases%s after the check's strobe were not reached with n = now + 1, every %s phase must be",
+                    name, either(phase_parity == 1, "odd", "even"), missing, either(phase_parity == 1, "odd", "even")));
   endtask
 
   // the offset that arrives last in its sample must have been sent with
@@ -293,47 +399,56 @@ module tb_timed_sweep (
 
   // GAIN_APPLY: the staged gains alternate between zero and unity, so
   // every beam word of a frame is zero exactly under zero gains
+  task automatic gain_step(input int offset, inout bit zero);
+    logic [31:0] applied;
+    for (int input_number = 0; input_number < 32; input_number++)
+      write(GAIN_I + 16'(2 * input_number), zero ? 32'h0 : 32'h8000);
+    read(GAIN_APPLIED);
+    applied = answer_data;
+    timed_at(GAIN_APPLY, offset);
+    judge(0, offset, "GAIN_APPLY");
+
+    // the swap at the start of sample n is reported within a few cycles
+    until_sample(command_index + 32'd2);
+    read(GAIN_STATUS);
+    if (accepted)
+      check(KIND_TIMED, answer_data == 32'h0,
+            $sformatf("GAIN_STATUS %0d after sample n = %08x of an apply accepted with now = %08x: the swap must end the pending state (Calibration, Gain banks)",
+                      answer_data, command_index, command_now));
+    read(GAIN_APPLIED);
+    check(KIND_TIMED, answer_data == applied + (accepted ? 32'd1 : 32'd0),
+          $sformatf("GAIN_APPLIED %0d after sample n = %08x, %0d expected", answer_data, command_index,
+                    applied + (accepted ? 32'd1 : 32'd0)));
+
+    frames_around(command_index);
+    if (frame_ok && accepted)
+      check(KIND_TIMED, frame_status[1][2] != frame_status[0][2] && frame_status[2][2] == frame_status[1][2]
+                        && frame_quiet[1] == zero && frame_quiet[2] == zero && frame_quiet[0] != zero,
+            $sformatf("GAIN_APPLY n = %08x accepted at clk_ctl offset %0d with now = %08x: GAIN_EPOCH %0d %0d %0d and %s, %s, %s gains in frames n - 1, n, n + 1; every pair of sample n must be corrected with the new %s gains (Register bus, Timed commands; Calibration, Gain banks)",
+                      command_index, offset, command_now, frame_status[0][2], frame_status[1][2],
+                      frame_status[2][2], gains_name(frame_quiet[0]), gains_name(frame_quiet[1]),
+                      gains_name(frame_quiet[2]), gains_name(zero)));
+    else if (frame_ok)
+      check(KIND_TIMED, frame_status[1][2] == frame_status[0][2] && frame_status[2][2] == frame_status[1][2]
+                        && frame_quiet[1] == frame_quiet[0] && frame_quiet[2] == frame_quiet[0],
+            $sformatf("GAIN_APPLY n = %08x refused: GAIN_EPOCH or gains changed in frames n - 1 to n + 1",
+                      command_index));
+    if (accepted)
+      zero = !zero;
+  endtask
+
   task automatic sweep_gain();
     bit zero;
-    logic [31:0] applied;
     zero = 1'b1;
     measure(GAIN_APPLY, "GAIN_APPLY");
-    for (int step = 0; step < order_count && !overdue; step++) begin
-      for (int input_number = 0; input_number < 32; input_number++)
-        write(GAIN_I + 16'(2 * input_number), zero ? 32'h0 : 32'h8000);
-      read(GAIN_APPLIED);
-      applied = answer_data;
-      timed_at(GAIN_APPLY, order[step]);
-      judge(0, order[step], "GAIN_APPLY");
-
-      // the swap at the start of sample n is reported within a few cycles
-      until_sample(command_index + 32'd2);
-      read(GAIN_STATUS);
-      if (accepted)
-        check(KIND_TIMED, answer_data == 32'h0,
-              $sformatf("GAIN_STATUS %0d after sample n = %08x of an apply accepted with now = %08x: the swap must end the pending state (Calibration, Gain banks)",
-                        answer_data, command_index, command_now));
-      read(GAIN_APPLIED);
-      check(KIND_TIMED, answer_data == applied + (accepted ? 32'd1 : 32'd0),
-            $sformatf("GAIN_APPLIED %0d after sample n = %08x, %0d expected", answer_data, command_index,
-                      applied + (accepted ? 32'd1 : 32'd0)));
-
-      frames_around(command_index);
-      if (frame_ok && accepted)
-        check(KIND_TIMED, frame_status[1][2] != frame_status[0][2] && frame_status[2][2] == frame_status[1][2]
-                          && frame_quiet[1] == zero && frame_quiet[2] == zero && frame_quiet[0] != zero,
-              $sformatf("GAIN_APPLY n = %08x accepted at clk_ctl offset %0d with now = %08x: GAIN_EPOCH %0d %0d %0d and %s, %s, %s gains in frames n - 1, n, n + 1; every pair of sample n must be corrected with the new %s gains (Register bus, Timed commands; Calibration, Gain banks)",
-                        command_index, order[step], command_now, frame_status[0][2], frame_status[1][2],
-                        frame_status[2][2], gains_name(frame_quiet[0]), gains_name(frame_quiet[1]),
-                        gains_name(frame_quiet[2]), gains_name(zero)));
-      else if (frame_ok)
-        check(KIND_TIMED, frame_status[1][2] == frame_status[0][2] && frame_status[2][2] == frame_status[1][2]
-                          && frame_quiet[1] == frame_quiet[0] && frame_quiet[2] == frame_quiet[0],
-              $sformatf("GAIN_APPLY n = %08x refused: GAIN_EPOCH or gains changed in frames n - 1 to n + 1",
-                        command_index));
-      if (accepted)
-        zero = !zero;
-    end
+    for (int step = 0; step < order_count && !overdue; step++)
+      gain_step(order[step], zero);
+    for (int phase = phase_parity; phase < PERIOD_CYCLES; phase += 2)
+      for (int attempt = 0; attempt < RETRIES && !reached[0][phase] && !overdue; attempt++) begin
+        retry_delay = 2 * attempt + 1;
+        gain_step(offset_for(phase), zero);
+        retry_delay = 0;
+      end
 
     // later commands are accepted again
     if (!overdue) begin
@@ -348,6 +463,7 @@ module tb_timed_sweep (
                       command_index, answer_status));
     end
     check_latest(0, "GAIN_APPLY");
+    check_phases(0, "GAIN_APPLY");
   endtask
 
   task automatic poll_until(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
@@ -364,66 +480,125 @@ module tb_timed_sweep (
           $sformatf("%s: %04x reads %08x after %0d polls", what, address, answer_data, polls));
   endtask
 
+  // The apply of a window's solved gains at a = n + L + TONE_DELAY. With
+  // TONE_DELAY 1 it is late and leaves them staged. Otherwise the solve ends
+  // well before a, so BUSY clears while the apply is pending, and the swap
+  // at a ends it and shows in GAIN_EPOCH from frame a on.
+  task automatic solved_apply(input logic [31:0] start, input logic [31:0] apply_index, input logic [31:0] applied,
+                              input int offset);
+    logic [31:0] seen;
+    if (tone_delay == 1) begin
+      read(GAIN_STATUS);
+      check(KIND_TIMED, answer_data == 32'h0,
+            $sformatf("TONE_START n = %08x: GAIN_STATUS %0d after the late apply of the solved gains, which leaves them staged (Calibration, Gain solve)",
+                      start, answer_data));
+      read(GAIN_APPLIED);
+      check(KIND_TIMED, answer_data == applied,
+            $sformatf("TONE_START n = %08x: GAIN_APPLIED went from %0d to %0d after the late apply of the solved gains",
+                      start, applied, answer_data));
+      return;
+    end
+
+    read(GAIN_STATUS);
+    seen = in_play;
+    check(KIND_TIMED, $signed(seen - apply_index + 32'd1) < 0,
+          $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d: BUSY read clear only with sample %08x in play, a = %08x; BUSY covers the armed, open and solving window, and the solve of L = %0d samples ends well within TONE_DELAY %0d (Calibration, Gain solve)",
+                    start, offset, seen, apply_index, 1 << tone_length, tone_delay));
+    if ($signed(seen - apply_index + 32'd1) < 0)
+      check(KIND_TIMED, answer_data == 32'h1,
+            $sformatf("TONE_START n = %08x: GAIN_STATUS %0d with sample %08x in play, before a = %08x; the accepted apply of the solved gains is pending until sample a (GAIN_STATUS; Calibration, Gain solve)",
+                      start, answer_data, seen, apply_index));
+
+    until_sample(apply_index + 32'd2);
+    read(GAIN_STATUS);
+    check(KIND_TIMED, answer_data == 32'h0,
+          $sformatf("TONE_START n = %08x: GAIN_STATUS %0d once sample a + 2 = %08x is in play; the swap at a ends the pending state (Calibration, Gain banks)",
+                    start, answer_data, apply_index + 32'd2));
+    read(GAIN_APPLIED);
+    check(KIND_TIMED, answer_data == applied + 32'd1,
+          $sformatf("TONE_START n = %08x: GAIN_APPLIED %0d once sample a + 2 = %08x is in play, %0d expected", start,
+                    answer_data, apply_index + 32'd2, applied + 32'd1));
+    frames_around(apply_index);
+    if (frame_ok)
+      check(KIND_TIMED, frame_status[1][2] != frame_status[0][2] && frame_status[2][2] == frame_status[1][2],
+            $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d: GAIN_EPOCH %0d %0d %0d in frames a - 1, a, a + 1 with a = n + L + TONE_DELAY = %08x; every pair of sample a must be corrected with the solved gains (Calibration, Gain solve and Gain banks)",
+                      start, offset, frame_status[0][2], frame_status[1][2], frame_status[2][2], apply_index));
+  endtask
+
   // TONE_START with L = 2^tone_length: a window of whole links must hold
   // L samples of each link, so every element is complete and updated
-  task automatic sweep_tone();
+  task automatic tone_step(input int offset);
     logic [31:0] windows;
     logic [31:0] partial;
+    logic [31:0] applied;
     logic [31:0] length;
     length = 32'd1 << tone_length;
+    poll_until(TONE_STATUS, 32'h1, 32'h0, 4096, "BUSY before a sweep window");
+    poll_until(GAIN_STATUS, 32'h1, 32'h0, 4096, "GAIN_STATUS before a sweep window");
+    read(TONE_WINDOWS);
+    windows = answer_data;
+    read(TONE_PARTIAL);
+    partial = answer_data;
+    read(GAIN_APPLIED);
+    applied = answer_data;
+    timed_at(TONE_START, offset);
+    judge(1, offset, "TONE_START");
+    if (!accepted) begin
+      samples(2);
+      read(TONE_WINDOWS);
+      check(KIND_TIMED, answer_data == windows,
+            $sformatf("TONE_START n = %08x refused, but TONE_WINDOWS went from %0d to %0d", command_index, windows,
+                      answer_data));
+      return;
+    end
+    until_sample(command_index + length);
+    poll_until(TONE_STATUS, 32'h1, 32'h0, 4096, "BUSY after a sweep window");
+    read(TONE_COUNT_A);
+    check(KIND_TIMED, answer_data == length,
+          $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d with now = %08x: TONE_COUNT_A %0d, %0d expected, the window holds exactly samples n to n + L - 1 (Calibration, Window)",
+                    command_index, offset, command_now, answer_data, length));
+    read(TONE_COUNT_B);
+    check(KIND_TIMED, answer_data == length,
+          $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d with now = %08x: TONE_COUNT_B %0d, %0d expected, the window holds exactly samples n to n + L - 1 (Calibration, Window)",
+                    command_index, offset, command_now, answer_data, length));
+    read(TONE_UPDATED);
+    check(KIND_TIMED, answer_data == 32'hFFFFFFFF,
+          $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d: TONE_UPDATED %08x, a window of whole links updates every input (Calibration, Gain solve)",
+                    command_index, offset, answer_data));
+    read(TONE_STATUS);
+    check(KIND_TIMED, answer_data[4:0] == (tone_delay == 1 ? 5'b00100 : 5'b00010) && answer_data[13:8] == 6'd32,
+          $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d: TONE_STATUS %08x, 32 elements and %s alone expected",
+                    command_index, offset, answer_data, either(tone_delay == 1, "LATE", "UPDATED")));
+    read(TONE_APPLY);
+    check(KIND_TIMED, answer_data == command_index + length + 32'(tone_delay),
+          $sformatf("TONE_START n = %08x: TONE_APPLY %08x, %08x expected", command_index, answer_data,
+                    command_index + length + 32'(tone_delay)));
+    read(TONE_WINDOWS);
+    check(KIND_TIMED, answer_data == windows + 32'd1,
+          $sformatf("TONE_START n = %08x: TONE_WINDOWS %0d, %0d expected", command_index, answer_data, windows + 1));
+    read(TONE_PARTIAL);
+    check(KIND_TIMED, answer_data == partial,
+          $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d: TONE_PARTIAL went from %0d to %0d, the window of whole links is complete (Calibration, Window)",
+                    command_index, offset, partial, answer_data));
+    solved_apply(command_index, command_index + length + 32'(tone_delay), applied, offset);
+  endtask
+
+  task automatic sweep_tone();
     write(TONE_FREQ, 32'(tone_frequency));
     write(TONE_LENGTH, 32'(tone_length));
     write(TONE_LEVEL, 32'(tone_level));
     write(TONE_DELAY, 32'(tone_delay));
     measure(TONE_START, "TONE_START");
-    for (int step = 0; step < order_count && !overdue; step++) begin
-      poll_until(TONE_STATUS, 32'h1, 32'h0, 4096, "BUSY before a sweep window");
-      poll_until(GAIN_STATUS, 32'h1, 32'h0, 4096, "GAIN_STATUS before a sweep window");
-      read(TONE_WINDOWS);
-      windows = answer_data;
-      read(TONE_PARTIAL);
-      partial = answer_data;
-      timed_at(TONE_START, order[step]);
-      judge(1, order[step], "TONE_START");
-      if (!accepted) begin
-        samples(2);
-        read(TONE_WINDOWS);
-        check(KIND_TIMED, answer_data == windows,
-              $sformatf("TONE_START n = %08x refused, but TONE_WINDOWS went from %0d to %0d", command_index, windows,
-                        answer_data));
-        continue;
+    for (int step = 0; step < order_count && !overdue; step++)
+      tone_step(order[step]);
+    for (int phase = phase_parity; phase < PERIOD_CYCLES; phase += 2)
+      for (int attempt = 0; attempt < RETRIES && !reached[1][phase] && !overdue; attempt++) begin
+        retry_delay = 2 * attempt + 1;
+        tone_step(offset_for(phase));
+        retry_delay = 0;
       end
-      until_sample(command_index + length);
-      poll_until(TONE_STATUS, 32'h1, 32'h0, 4096, "BUSY after a sweep window");
-      read(TONE_COUNT_A);
-      check(KIND_TIMED, answer_data == length,
-            $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d with now = %08x: TONE_COUNT_A %0d, %0d expected, the window holds exactly samples n to n + L - 1 (Calibration, Window)",
-                      command_index, order[step], command_now, answer_data, length));
-      read(TONE_COUNT_B);
-      check(KIND_TIMED, answer_data == length,
-            $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d with now = %08x: TONE_COUNT_B %0d, %0d expected, the window holds exactly samples n to n + L - 1 (Calibration, Window)",
-                      command_index, order[step], command_now, answer_data, length));
-      read(TONE_UPDATED);
-      check(KIND_TIMED, answer_data == 32'hFFFFFFFF,
-            $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d: TONE_UPDATED %08x, a window of whole links updates every input (Calibration, Gain solve)",
-                      command_index, order[step], answer_data));
-      read(TONE_STATUS);
-      check(KIND_TIMED, answer_data[4:0] == (tone_delay == 1 ? 5'b00100 : 5'b00010) && answer_data[13:8] == 6'd32,
-            $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d: TONE_STATUS %08x, 32 elements and %s alone expected",
-                      command_index, order[step], answer_data, either(tone_delay == 1, "LATE", "UPDATED")));
-      read(TONE_APPLY);
-      check(KIND_TIMED, answer_data == command_index + length + 32'(tone_delay),
-            $sformatf("TONE_START n = %08x: TONE_APPLY %08x, %08x expected", command_index, answer_data,
-                      command_index + length + 32'(tone_delay)));
-      read(TONE_WINDOWS);
-      check(KIND_TIMED, answer_data == windows + 32'd1,
-            $sformatf("TONE_START n = %08x: TONE_WINDOWS %0d, %0d expected", command_index, answer_data, windows + 1));
-      read(TONE_PARTIAL);
-      check(KIND_TIMED, answer_data == partial,
-            $sformatf("TONE_START n = %08x accepted at clk_ctl offset %0d: TONE_PARTIAL went from %0d to %0d, the window of whole links is complete (Calibration, Window)",
-                      command_index, order[step], partial, answer_data));
-    end
     check_latest(1, "TONE_START");
+    check_phases(1, "TONE_START");
   endtask
 
   // HOLD_SET and HOLD_CLEAR of one beam while every other beam is out of
@@ -460,6 +635,7 @@ module tb_timed_sweep (
 
   task automatic sweep_hold();
     logic [31:0] index;
+    int pairs;
     for (int beam = 0; beam < beams; beam++)
       held[beam] = 1'b1;
     measure(BEAM_BASE + 16'(HOLD_SET), "HOLD_SET of beam 0");
@@ -477,8 +653,19 @@ module tb_timed_sweep (
       hold_step(step % beams, 1'b1, order[step]);
       hold_step(step % beams, 1'b0, order[step]);
     end
+    pairs = order_count;
+    for (int phase = phase_parity; phase < PERIOD_CYCLES; phase += 2)
+      for (int attempt = 0; attempt < RETRIES && !(reached[2][phase] && reached[3][phase]) && !overdue; attempt++) begin
+        retry_delay = 2 * attempt + 1;
+        hold_step(pairs % beams, 1'b1, offset_for(phase));
+        hold_step(pairs % beams, 1'b0, offset_for(phase));
+        retry_delay = 0;
+        pairs++;
+      end
     check_latest(2, "HOLD_SET");
     check_latest(3, "HOLD_CLEAR");
+    check_phases(2, "HOLD_SET");
+    check_phases(3, "HOLD_CLEAR");
   endtask
 
   task automatic read_sweep(input string path);
@@ -511,7 +698,9 @@ module tb_timed_sweep (
             selected[int'(int_value)] = 1'b1;
           else
             fail(KIND_SETUP, $sformatf("%s line %0d: bad offset %s", path, line_number, tokens[n]));
-      end else if (tokens[0] == "tone" && token_count == 5 && parse_hex(tokens[1])) begin
+      end else if (tokens[0] == "phases" && token_count == 2 && (tokens[1] == "odd" || tokens[1] == "even"))
+        phase_parity = tokens[1] == "odd" ? 1 : 0;
+      else if (tokens[0] == "tone" && token_count == 5 && parse_hex(tokens[1])) begin
         tone_frequency = hex_value[23:0];
         tone_length = parse_int(tokens[2]) ? int'(int_value) : -1;
         tone_level = parse_int(tokens[3]) ? int'(int_value) : -1;
@@ -531,9 +720,12 @@ module tb_timed_sweep (
       for (int slot = 0; slot < 4; slot++)
         outcome[slot][offset] = NOT_SENT;
     end
+    for (int slot = 0; slot < 4; slot++)
+      for (int phase = 0; phase < PERIOD_CYCLES; phase++)
+        reached[slot][phase] = 1'b0;
     read_sweep({case_dir, "/sweep.txt"});
-    if (!(kind == "gain" || kind == "tone" || kind == "hold") || offset_count == 0) begin
-      fail(KIND_SETUP, {"sweep.txt names no kind gain, tone or hold, or no offsets"});
+    if (!(kind == "gain" || kind == "tone" || kind == "hold") || offset_count == 0 || phase_parity < 0) begin
+      fail(KIND_SETUP, {"sweep.txt names no kind gain, tone or hold, no offsets or no phases odd or even"});
       disable sweep;
     end
     next_sample();

@@ -226,16 +226,24 @@ def busy_reads(number, start, length_bits):
 
 
 def write_sweep(case, sweep, first, path):
-    """sweep.txt of the testbench probe: kind, start and end index, offsets and tone settings."""
+    """sweep.txt of the testbench probe: kind, start and end index, offsets, phases and tone settings.
+
+    ``phases`` is the parity, odd or even, of the clk_dp cycles after pair 0
+    in which the sweep puts its commands on the register bus. It follows from
+    the links' start times, and the testbench fails a run that does not reach
+    every phase of it.
+    """
     if sweep["kind"] not in SWEEP_KINDS:
         raise ValueError(f"unknown sweep kind {sweep['kind']}")
+    if sweep.get("phases") not in ("odd", "even"):
+        raise ValueError("a sweep names its phases, odd or even")
     last_line = int(case["frames"]) - int(case.get("expected_end_margin", 16))
     if not int(sweep["line"]) < int(sweep["end_line"]) <= last_line:
         raise ValueError(f"the sweep must end after its start and by line {last_line}")
     offsets = sweep.get("offsets", list(range(13)))
     lines = [f"kind {sweep['kind']}", f"start {(first + int(sweep['line'])) & 0xFFFFFFFF:08x}",
              f"end {(first + int(sweep['end_line'])) & 0xFFFFFFFF:08x}",
-             "offsets " + " ".join(str(int(offset)) for offset in offsets)]
+             "offsets " + " ".join(str(int(offset)) for offset in offsets), f"phases {sweep['phases']}"]
     if sweep["kind"] == "tone":
         lines.append(f"tone {tone_frequency_word(case['tone']):06x} {int(sweep['length_bits'])} "
                      f"{int(sweep['level'])} {int(sweep['delay'])}")

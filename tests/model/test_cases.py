@@ -299,8 +299,31 @@ def test_timed_sweep_case(tmp_path):
     assert sweep["kind"] == "tone"
     assert int(sweep["start"], 16) == (first + case["timed_sweep"]["line"]) & 0xFFFFFFFF
     assert sweep["offsets"] == " ".join(str(offset) for offset in range(12))
+    assert sweep["phases"] == "even"
     assert sweep["tone"].split()[1:] == ["8", "4096", "1"]
     host = (tmp_path / "host.txt").read_text().splitlines()
     assert host[-1] == f"A {sweep['end']}"
     last_expected = (summary["expected_first_index"] + summary["expected_frames"] - 1) & 0xFFFFFFFF
     assert last_expected == (int(sweep["start"], 16) - 1) & 0xFFFFFFFF
+
+
+def test_timed_sweep_needs_phases(tmp_path):
+    case = json.loads((CASES / "timed_phase_hold.json").read_text())
+    del case["timed_sweep"]["phases"]
+    with pytest.raises(ValueError, match="phases"):
+        generate(case, tmp_path)
+
+
+def test_timed_sweeps_reach_both_parities():
+    # each run must reach every clk_dp phase of its parity, so the short list
+    # needs a run of each parity for every command kind
+    short = CASES.parent / "top" / "short.txt"
+    parities = {}
+    for line in short.read_text().splitlines():
+        fields = line.split("#")[0].split()
+        if len(fields) < 3:
+            continue
+        sweep = json.loads((CASES / f"{fields[1]}.json").read_text()).get("timed_sweep")
+        if sweep:
+            parities.setdefault(sweep["kind"], set()).add(sweep["phases"])
+    assert parities == {kind: {"odd", "even"} for kind in ("gain", "tone", "hold")}

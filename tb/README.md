@@ -62,7 +62,7 @@ that does not parse is a failed check.
 | `expected.hex` | one per expected beam frame, 30 hex words, or `- INDEX` for a frame that may be missing and is not compared |
 | `telemetry.txt` | one per expected telemetry record: the record number, then every word of the payload in hex or `-` where it is not compared; empty when no telemetry is expected |
 | `flash.hex` (optional) | one byte a line, two hex digits, the update image from 0x200000 on |
-| `sweep.txt` (optional) | `kind`, `start`, `end`, `offsets` and `tone` of a timed command sweep, see Directed scenario hooks |
+| `sweep.txt` (optional) | `kind`, `start`, `end`, `offsets`, `phases` and `tone` of a timed command sweep, see Directed scenario hooks |
 
 Line `j` of a link file starts at `start + j (Ts + drift)` picoseconds. Its
 sample index must be the index of the link's first sent line plus the
@@ -323,8 +323,7 @@ host waits on an `A` line. It holds the bus master's response push off
 during each transfer and forces the request low for a cycle before the
 release, because the forced signals are the master's own registers and
 keep the forced value after it. It places each command a number of
-`clk_ctl` cycles (the offset) after pair 0 on the raw pair bus, which is
-the only signal it takes from inside the image. It first sends, at every
+`clk_ctl` cycles (the offset) after pair 0 on the raw pair bus. It first sends, at every
 offset, a command naming the sample in play, which must be refused as late
 and whose `now` shows the sample in which the command was checked. Thirteen
 offsets cover more than the 12 `clk_ctl` cycles of a sample period, so that
@@ -337,12 +336,38 @@ with now at or after n) and the effect:
 | Kind | Check |
 |---|---|
 | `gain` | the staged gains alternate between 0 and 1.0 on every input before each `GAIN_APPLY`, so every beam word is zero exactly under the zero gains; an accepted apply changes `GAIN_EPOCH` and the gains between frames n - 1 and n at the pins and not after, `GAIN_STATUS` reads 0 and `GAIN_APPLIED` counts it once sample n + 2 is in play, and a refused one changes neither; after the sweep a `GAIN_APPLY` and a `TONE_START` eight samples ahead must be accepted |
-| `tone` | settings from `sweep.txt`; after an accepted `TONE_START` and the end of `BUSY`, `TONE_COUNT_A` and `TONE_COUNT_B` equal L, `TONE_UPDATED` has every input, `TONE_STATUS` has 32 elements and `UPDATED` (or `LATE` with `TONE_DELAY` 1), `TONE_APPLY` is n + L + `TONE_DELAY`, `TONE_WINDOWS` counts one more and `TONE_PARTIAL` none; a refused start counts no window |
+| `tone` | settings from `sweep.txt`; after an accepted `TONE_START` and the end of `BUSY`, `TONE_COUNT_A` and `TONE_COUNT_B` equal L, `TONE_UPDATED` has every input, `TONE_STATUS` has 32 elements and `UPDATED` (or `LATE` with `TONE_DELAY` 1), `TONE_APPLY` is a = n + L + `TONE_DELAY`, `TONE_WINDOWS` counts one more and `TONE_PARTIAL` none; with `TONE_DELAY` 1 `GAIN_STATUS` then reads 0 and `GAIN_APPLIED` is unchanged, otherwise `BUSY` must end before sample a - 1 is in play with `GAIN_STATUS` reading 1, and once a + 2 is in play `GAIN_STATUS` reads 0, `GAIN_APPLIED` counts one more and `GAIN_EPOCH` changes between frames a - 1 and a at the pins and not after; a refused start counts no window |
 | `hold` | every beam is cleared from hold first; then a `HOLD_SET` and a `HOLD_CLEAR` of one beam at each offset, each once the beam has no hold command pending (`STATUS` bit 1), and `HOLD_ANY` in frames h - 1, h and h + 1 must follow the accepted commands from h on |
 
 The run fails unless the command at the offset that arrives last in its
 sample was answered with status 0 and now = n - 1 or with status 2 and
 now = n, so a sweep that misses the critical phase cannot pass.
+
+The phase of a command is the `clk_dp` cycle in which it reaches its unit's
+timed command check, counted from the cycle of the check's start strobe
+(pair 0 of the sample in play) as 0. `tb_sweep.sv` takes it from the
+strobe and the output of the command crossing of each check (`dp_start` and
+`arrived` of `timed_command_check` in the calibration unit's `apply_check`
+and `tone_check` and the adaptation unit's `hold_check`), the only other
+signals it takes from inside the image. A `clk_ctl` edge either meets a
+`clk_dp` edge or lies half a `clk_dp` cycle from one, as the links' start
+times decide, so a run reaches either the even or the odd phases, and
+`phases` in `sweep.txt` names which. Links that start at 2,000,000 and
+2,300,000 ps give the even phases, and both 5,086 ps (half a `clk_dp`
+cycle) later the odd ones. The PLL model puts about one `clk_ctl` edge in
+twenty a picosecond ahead of the `clk_dp` edge that should meet it (521 of
+10,000 edges in `timed_phase_gain`), and the crossing's toggle is then taken
+a cycle early, so an offset at times reaches the neighbouring phase of the
+other parity. The measurement's 13 offsets vote for the phase of offset 0,
+and a run whose majority lies on the other parity fails. A phase of the
+run's parity that no command naming now + 1 reached is tried again at its
+offset, up to three times, 1, 3 and 5 samples later than the step would
+start, because the rounding of the clock models' edges repeats every eight
+samples. The run fails unless every phase of its parity was reached (for
+`hold`, by a `HOLD_SET` and by a `HOLD_CLEAR`). The model test
+`test_timed_sweeps_reach_both_parities` requires a scenario of each parity
+for every kind in the short list, so that together they reach all 24
+phases.
 
 A link that trains after configuration locks about 146 frame periods after
 its first marker (one sweep of 138 frames, then `LOCK_FRAMES`), and one that
