@@ -664,17 +664,25 @@ counts no check outside them fails.
        with the gains toggled between 0 and 1.0: ``GAIN_EPOCH`` and the
        gains of frame n at the pins, ``GAIN_STATUS`` and ``GAIN_APPLIED``
        after sample n, and a later ``GAIN_APPLY`` and ``TONE_START``
-       accepted. The 13-beam case starts both links half a ``clk_dp``
-       cycle later, so its pair 0 falls on the other ``clk_ctl`` edge and
-       the two cases place the check in every ``clk_dp`` cycle of the
-       period
-   * - ``timed_phase_tone``
-     - ``TONE_START`` with L = 256 in the same way, at 12 offsets: the
-       counts of both whole links must be L and every input updated
-   * - ``timed_phase_hold``
+       accepted. The 12-beam case must reach every even ``clk_dp`` phase at
+       the check, and the 13-beam case, whose links both start half a
+       ``clk_dp`` cycle later, every odd one
+   * - ``timed_phase_tone``, ``timed_phase_tone_odd``
+     - ``TONE_START`` with L = 256 in the same way, at 12 offsets, even and
+       odd phases: the counts of both whole links must be L and every input
+       updated. ``timed_phase_tone`` runs with ``TONE_DELAY`` 1, so every
+       solved apply is refused as late and must leave ``GAIN_STATUS`` and
+       ``GAIN_APPLIED`` unchanged. ``timed_phase_tone_odd`` runs with
+       ``TONE_DELAY`` 1,024, so every solved apply is accepted. ``BUSY``
+       must end while the apply is pending, before sample a = n + L +
+       ``TONE_DELAY``, and ``GAIN_EPOCH`` must change between frames a - 1
+       and a at the pins and not after, with ``GAIN_STATUS`` 0 and
+       ``GAIN_APPLIED`` one more once a + 2 is in play
+   * - ``timed_phase_hold``, ``timed_phase_hold_odd``
      - ``HOLD_SET`` and ``HOLD_CLEAR`` of one beam in the same way while
-       every other beam is out of hold: ``HOLD_ANY`` of frames h - 1, h and
-       h + 1 at the pins
+       every other beam is out of hold, even and odd phases, the odd ones
+       at 13 beams with every beam swept once: ``HOLD_ANY`` of frames
+       h - 1, h and h + 1 at the pins
    * - ``tone_reports_busy``
      - a complete window of 1,024 samples, then one in which link B sends
        nothing for 20 samples, and ``B`` lines that read every report while
@@ -765,6 +773,10 @@ and adapting (``tests/cases/full_convergence.json``).
      - ef5eccd
      - 105,045 beam frames compared, 596,328 passed, 0 failed, 972 s, with
        the RTL of b844d59 (``runs/full_sim``)
+   * - short, 52 scenarios
+     - b2a91a2
+     - 1,037,870 passed, 0 failed, no known miss, 820 s with three runs at
+       once, with the RTL of aa6005a
 
 .. list-table:: New scenarios on the RTL of 5da2fab, before the mends
    :header-rows: 1
@@ -893,6 +905,111 @@ loss, the frame-start toggle in the capture window, a first-cycle access
 and the Ethernet oscillator stop, and bound the link lock time.
 ``tb/README.md`` describes each.
 
+Timed command sweeps
+--------------------
+
+The phase of a swept command is the ``clk_dp`` cycle in which it reaches its
+unit's timed command check, counted from the cycle of the check's start
+strobe (pair 0 of the sample in play) as 0. ``tb_sweep.sv`` measures it at
+the check (``tb/README.md``, Directed scenario hooks). A command leaves
+``clk_ctl`` on every other ``clk_dp`` edge, so one run reaches either the
+even or the odd phases, as the links' start times decide. Each sweep names
+its parity and fails unless every phase of it was reached by a command
+naming the next sample, and the model test
+``test_timed_sweeps_reach_both_parities`` requires a short-list scenario of
+each parity for every command. ``GAIN_APPLY``, ``TONE_START``,
+``HOLD_SET`` and ``HOLD_CLEAR`` are therefore each placed in all 24 cycles
+of the period.
+
+The PLL model puts about one ``clk_ctl`` edge in twenty a picosecond ahead
+of the ``clk_dp`` edge that should meet it (521 of 10,000 edges, counted by a
+scratch probe in ``timed_phase_gain``). The command crossing's toggle is then taken a cycle
+early, and the command reaches the neighbouring phase of the other parity.
+A phase missed that way is tried again at its offset, up to three times.
+
+.. list-table:: Sweeps of the short list at commit b2a91a2
+   :header-rows: 1
+   :widths: 22 10 38 30
+
+   * - Scenario
+     - Parity
+     - Phases reached, retries
+     - Checks, run time
+   * - ``timed_phase_gain``
+     - even
+     - even and 1, phase 2 by a retry
+     - 8,891 passed, 17 s
+   * - ``timed_phase_gain_13``
+     - odd
+     - odd
+     - 8,716 passed, 17 s
+   * - ``timed_phase_tone``
+     - even
+     - even
+     - 50,935 passed, 96 s
+   * - ``timed_phase_tone_odd``
+     - odd
+     - odd
+     - 56,983 passed, 111 s
+   * - ``timed_phase_hold``
+     - even
+     - ``HOLD_SET`` even and 13, ``HOLD_CLEAR`` even, phase 14 by a
+       retry
+     - 33,102 passed, 58 s
+   * - ``timed_phase_hold_odd``
+     - odd
+     - ``HOLD_SET`` odd and 20, ``HOLD_CLEAR`` odd and 0, phases 1 and
+       21 by retries
+     - 33,096 passed, 74 s
+
+The run times are those of one run at a time after the build, on a machine
+shared with other work. The whole short list took 820 s with three runs at
+once. The tone sweeps' solved applies are checked at the pins through
+``GAIN_EPOCH``, and their gains through the counts and reports, while the
+beam words of the sweeps are not compared with the model. ``tone_windows``
+compares them for three windows applied at their stated indices.
+
+Each new check was seen to fail once. The bad inputs were made in scratch
+copies of ``tb_sweep.sv`` and of the cases, none of them committed, on the
+RTL of aa6005a. The cut tone cases sweep offsets 5 and 4 only, without
+retries, so their phase check failed as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - What it reported
+   * - ``timed_phase_gain`` declared odd
+     - ``no phase of the run's parity (odd) is taken by most offsets of the
+       measurement`` and ``the odd clk_dp phases 3 5 ... 23 ... were not
+       reached``, 8,850 passed, 2 failed
+   * - ``timed_phase_gain`` without retries
+     - ``GAIN_APPLY: the even clk_dp phases 2 after the check's strobe were
+       not reached with n = now + 1``, 8,851 passed, 1 failed
+   * - ``timed_phase_gain`` with the arrivals taken from the tone check
+     - ``write of 1ce405dd to 2040: 0 arrivals at its timed command
+       check``, 10,009 passed, 57 failed
+   * - cut ``timed_phase_tone_odd`` expecting the apply 200 samples early
+     - ``BUSY read clear only with sample 3a7ffa76 in play, a =
+       3a7ffa35``, ``GAIN_STATUS 1 once sample a + 2 = 3a7ffa37 is in
+       play``, ``GAIN_APPLIED 0 ... 1 expected`` and ``GAIN_EPOCH 0 0 0 in
+       frames a - 1, a, a + 1``, 15,476 passed, 9 failed
+   * - cut ``timed_phase_tone_odd`` with ``TONE_DELAY`` written as 1
+     - ``GAIN_STATUS 0 with sample 3a7ffa76 in play, before a =
+       3a7ffafd``, ``GAIN_APPLIED 0 ... 1 expected`` and ``GAIN_EPOCH 0 0
+       0``, 15,442 passed, 11 failed
+   * - cut ``timed_phase_tone`` with ``TONE_DELAY`` written as 1,024
+     - ``GAIN_STATUS 1 after the late apply of the solved gains``, 15,471
+       passed, 8 failed
+   * - cut ``timed_phase_tone`` expecting ``GAIN_APPLIED`` one higher
+     - ``GAIN_APPLIED went from 1 to 0 after the late apply of the solved
+       gains``, 15,441 passed, 4 failed
+   * - ``timed_phase_tone_odd`` taken out of the short list
+     - ``test_timed_sweeps_reach_both_parities``: ``AssertionError``
+   * - the generator without its refusal of a sweep with no parity
+     - ``test_timed_sweep_needs_phases``: ``DID NOT RAISE ValueError``
+
 Collisions of the beam, calibration, timebase, output and control registers
 ---------------------------------------------------------------------------
 
@@ -913,9 +1030,13 @@ is not reached says so.
        ``HOLD_CLEAR``, ``TONE_START`` and ``GAIN_APPLY``:
        ``tests/unit/timed_check``, with pair 0 of the named sample from 24
        cycles after the command reaches ``clk_dp`` to 2 cycles before it.
-       ``HOLD_SET`` passes the same check and is not run there. Indices
-       already played are refused in ``tests/unit/adapt``,
-       ``tests/unit/calib`` and ``timed_commands``
+       ``HOLD_SET`` passes the same check and is not run there. At the top
+       level the ``timed_phase`` scenarios put ``GAIN_APPLY``,
+       ``TONE_START``, ``HOLD_SET`` and ``HOLD_CLEAR`` naming the next
+       sample into each of the 24 ``clk_dp`` cycles of the period at the
+       check (section Timed command sweeps). Indices already played are
+       refused in ``tests/unit/adapt``, ``tests/unit/calib`` and
+       ``timed_commands``
    * - two timed commands to one target
      - ``tests/unit/adapt`` (a second hold command of beam 6, a second
        ``COMMIT`` of beam 10 before the first has taken effect) and

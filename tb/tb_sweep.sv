@@ -223,6 +223,7 @@ module tb_timed_sweep (
   // repeats every eight samples, and so does the early capture, so each
   // retry starts an odd number of samples later.
   localparam int RETRIES = 3;
+  int          retries = RETRIES;
   int          retry_delay = 0;
   int          phase_shift = 0;
   int          shift_votes [0:PERIOD_CYCLES-1];
@@ -264,6 +265,8 @@ module tb_timed_sweep (
     check(KIND_TIMED, phase_shift >= 0,
           $sformatf("%s: no phase of the run's parity (%s) is taken by most offsets of the measurement, so the links' start times give the other parity",
                     name, either(phase_parity == 1, "odd", "even")));
+    // with no shift of the run's parity a retry cannot reach a missed phase
+    retries = phase_shift < 0 ? 0 : RETRIES;
     if (phase_shift < 0)
       phase_shift = phase_parity;
     if (latest_offset < 0)
@@ -444,7 +447,7 @@ module tb_timed_sweep (
     for (int step = 0; step < order_count && !overdue; step++)
       gain_step(order[step], zero);
     for (int phase = phase_parity; phase < PERIOD_CYCLES; phase += 2)
-      for (int attempt = 0; attempt < RETRIES && !reached[0][phase] && !overdue; attempt++) begin
+      for (int attempt = 0; attempt < retries && !reached[0][phase] && !overdue; attempt++) begin
         retry_delay = 2 * attempt + 1;
         gain_step(offset_for(phase), zero);
         retry_delay = 0;
@@ -592,7 +595,7 @@ module tb_timed_sweep (
     for (int step = 0; step < order_count && !overdue; step++)
       tone_step(order[step]);
     for (int phase = phase_parity; phase < PERIOD_CYCLES; phase += 2)
-      for (int attempt = 0; attempt < RETRIES && !reached[1][phase] && !overdue; attempt++) begin
+      for (int attempt = 0; attempt < retries && !reached[1][phase] && !overdue; attempt++) begin
         retry_delay = 2 * attempt + 1;
         tone_step(offset_for(phase));
         retry_delay = 0;
@@ -655,7 +658,7 @@ module tb_timed_sweep (
     end
     pairs = order_count;
     for (int phase = phase_parity; phase < PERIOD_CYCLES; phase += 2)
-      for (int attempt = 0; attempt < RETRIES && !(reached[2][phase] && reached[3][phase]) && !overdue; attempt++) begin
+      for (int attempt = 0; attempt < retries && !(reached[2][phase] && reached[3][phase]) && !overdue; attempt++) begin
         retry_delay = 2 * attempt + 1;
         hold_step(pairs % beams, 1'b1, offset_for(phase));
         hold_step(pairs % beams, 1'b0, offset_for(phase));

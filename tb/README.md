@@ -359,11 +359,11 @@ twenty a picosecond ahead of the `clk_dp` edge that should meet it (521 of
 10,000 edges in `timed_phase_gain`), and the crossing's toggle is then taken
 a cycle early, so an offset at times reaches the neighbouring phase of the
 other parity. The measurement's 13 offsets vote for the phase of offset 0,
-and a run whose majority lies on the other parity fails. A phase of the
-run's parity that no command naming now + 1 reached is tried again at its
-offset, up to three times, 1, 3 and 5 samples later than the step would
-start, because the rounding of the clock models' edges repeats every eight
-samples. The run fails unless every phase of its parity was reached (for
+and a run whose majority lies on the other parity fails without retries. A
+phase of the run's parity that no command naming now + 1 reached is tried
+again at its offset, up to three times, 1, 3 and 5 samples later than the
+step would start, because the rounding of the clock models' edges repeats
+every eight samples. The run fails unless every phase of its parity was reached (for
 `hold`, by a `HOLD_SET` and by a `HOLD_CLEAR`). The model test
 `test_timed_sweeps_reach_both_parities` requires a scenario of each parity
 for every kind in the short list, so that together they reach all 24
