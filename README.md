@@ -166,10 +166,15 @@ Every missed target, failing test and part not yet built, with its reason.
     status 0 or 1, so it does not prove the refusal rule; a `SKEW` write
     in the cycle of a measurement and the `ALARM` set-and-clear outcome
     (unstated in the interface) are not reached; the timed-command sweeps
-    of `TONE_START` and the hold commands reach 12 of the 24 `clk_dp`
-    arrival phases (one `clk_ctl` parity, which holds their latest
-    arrival), and the tone sweep runs with `TONE_DELAY` 1, so its solved
-    gains are always refused as late; no simulation reaches a lost commit
+    place `GAIN_APPLY`, `TONE_START`, `HOLD_SET` and `HOLD_CLEAR` in all 24
+    `clk_dp` arrival phases at the check only across two scenarios each,
+    one per `clk_ctl` parity, and some phases only through retries; in the
+    tone sweeps the beam words around a solved apply are not compared with
+    the model, only `GAIN_EPOCH` at the pins, `GAIN_STATUS`, `GAIN_APPLIED`
+    and the tone reports; the testbench's PLL model puts about one
+    `clk_ctl` edge in twenty 1 ps ahead of the `clk_dp` edge it should
+    meet, so some crossings from `clk_ctl` to `clk_dp` land a cycle earlier
+    in simulation than the same edges would on the device; no simulation reaches a lost commit
     at the hold view's load, whose bound (section Clock-domain crossings,
     Hold state load) is derived only; telemetry's `EPOCH`, arrival
     margins, `SKEW` and receive counters are not compared, nor a dropped
