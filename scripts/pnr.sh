@@ -14,8 +14,8 @@ seeds=${*:-1 2 3 4}
 # IMAGE=update routes the update image's netlist
 suffix=
 [ "${IMAGE:-golden}" = update ] && suffix=_update
-json=build/synth/wairoa_$beams$suffix.json
-out=build/pnr/b${beams}_s${speed}$suffix
+json=${PNR_JSON:-build/synth/wairoa_$beams$suffix.json}
+out=${PNR_OUT:-build/pnr/b${beams}_s${speed}$suffix}
 mkdir -p "$out"
 [ -f "$json" ] || { echo "pnr: $json missing" >&2; exit 1; }
 
@@ -24,6 +24,7 @@ targets=$(sed -nE 's/^FREQUENCY +NET +"(clk_[a-z0-9]+)" +([0-9.]+) *MHz *;.*/\1=
   constraints/wairoa.lpf | paste -sd, -)
 [ -n "$targets" ] || { echo "pnr: no clock targets in constraints/wairoa.lpf" >&2; exit 1; }
 
+declare -A pids
 for seed in $seeds; do
   rm -f "$out/nextpnr_$seed.log" "$out/report_$seed.json"
   NUM_BEAMS=$beams ESTIMATE_TARGETS=$targets ESTIMATE_OUT="$out/estimate_$seed.txt" \
@@ -35,10 +36,29 @@ for seed in $seeds; do
     --report "$out/report_$seed.json" --detailed-timing-report \
     --textcfg "$out/wairoa_$seed.config" \
     -l "$out/nextpnr_$seed.log" -q > "$out/stdout_$seed.txt" 2>&1 &
+  pids[$seed]=$!
 done
+
+# the static placer's strict legalisation can search without end at this
+# fill, and writes nothing meanwhile; a seed whose log has stood on it for
+# LEGALISE_SECONDS is stopped, and the summary then fails it as unrouted
+limit=${LEGALISE_SECONDS:-2400}
+while [ -n "$(jobs -pr)" ]; do
+  for seed in $seeds; do
+    log=$out/nextpnr_$seed.log
+    kill -0 "${pids[$seed]}" 2>/dev/null || continue
+    [ -f "$log" ] && tail -n 1 "$log" | grep -q "Strict legalising" || continue
+    if [ $(( $(date +%s) - $(stat -c %Y "$log") )) -ge "$limit" ]; then
+      echo "pnr: seed $seed stopped after $limit s in strict legalisation" | tee -a "$out/stdout_$seed.txt" >&2
+      kill "${pids[$seed]}" || true
+    fi
+  done
+  sleep "${LEGALISE_POLL:-60}"
+done
+
 status=0
-for job in $(jobs -p); do
-  wait "$job" || status=1
+for seed in $seeds; do
+  wait "${pids[$seed]}" || status=1
 done
 
 for seed in $seeds; do

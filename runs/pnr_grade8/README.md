@@ -6,12 +6,13 @@ CABGA381, speed grade 8, against the clock table of the specification
 committed seed (seed 1, the first of `make pnr`) and on at least one of three others, with no allow-fail or
 allow-unconstrained option. Runs are named by letter in the table of runs.
 
-Run T, on the RTL of commit b844d59 (85.2 % of the LUTs), routed all
-four seeds with no hold violation, but every seed misses `clk_out` by
-0.78 to 1.38 ns and seeds 2 to 4 also miss `clk_la`; seed 1 meets every
-other clock. Grade 8 is therefore not signed off at that RTL. Run U
-holds the cause of the `clk_out` misses; see its section for how far it
-came. Run S, one RTL change earlier, had no routed result. Run R (commit 8f33238, `scripts/pnr.sh
+At the last RTL commit, 241a803, no seed has been placed: in run W every
+seed and every floorplan variant tried stalled in the static placer's
+strict legalisation, and grade 8 is not signed off. Run T, on the RTL of
+commit b844d59 (85.2 % of the LUTs), routed all four seeds with no hold
+violation, but every seed misses `clk_out` by 0.78 to 1.38 ns and seeds 2
+to 4 also miss `clk_la`; seed 1 meets every other clock. Runs U and V
+show how far the fixes of those misses came before the stalls. Run S, one RTL change earlier, had no routed result. Run R (commit 8f33238, `scripts/pnr.sh
 12 8 1 2 3 4`, `make pnr`) meets the rule on all four seeds: every clock met with no hold violation, the
 smallest slack +0.36 ns (`clk_out`, seed 4). Run Q, one RTL change
 earlier, met on three seeds of four. The runs before them show how the
@@ -81,6 +82,8 @@ from RTL changes of other units between the two commits.
 | S | 7934c9a | as R, and variants of the link region and calibration sites | router1 | 1 to 4 | committed floorplan does not legalise; other settings placed, routing stopped while congested; see Run S |
 | T | ef5eccd (RTL of b844d59) | as R, calibration's hard blocks right of the link columns | router1 | 1, 2, 3, 4 | all routed in 126 to 145 minutes, no hold violation; every seed misses `clk_out` (105.05 to 112.08 MHz), seeds 2 to 4 also `clk_la`; seed 1 meets every other clock; see Run T |
 | U | 5bd9eed (RTL of b844d59) | as T, clk_out side of the output link held with the collector | router1 | 1, 2, 3, 4 | seed 3 routed: `clk_out` met (133.48 MHz), `clk_la` missed (115.09 MHz); seeds 1 and 2 still routing and seed 4 still legalising when stopped; see Run U |
+| V | a217356 | as U | router1 | 1, 2, 3, 4 | seeds 1, 2 and 4 still in strict legalisation after 35 minutes and stopped; seed 3 routed, see Run V |
+| W | 241a803 | as T (framer free again) | router1 | 1, 2, 3, 4 | no seed left strict legalisation in 105 minutes; stopped. The same netlist with one region left out at a time (seed 1) and with no region at all (seeds 1 to 4) did not legalise either; see Run W |
 
 Run B is `scripts/pnr.sh 12 8 1 2 3`. Runs E to M add
 `--pre-place scripts/floorplan/anchors.py` (its committed form is the plan
@@ -654,18 +657,80 @@ No seed of run U meets every clock, so grade 8 is not signed off.
 ![placement of run U, seed 3](placement_5bd9eed_seed3.png)
 
 
+## Run V: the link receiver's word alignment in three levels
+
+Commit a217356 searches the frame marker on the nibble history that the
+registers take next, so the found bit and the offset are registers and
+the aligned word behind them is three LUT levels deep instead of seven
+(specification, Link framing). `make pnr` ran in the main checkout with
+the floorplan of run U.
+
+Seed 3 legalised and went on to route. Seeds 1, 2 and 4 were still in the
+static placer's strict legalisation 35 minutes after entering it and were
+stopped; in run U three seeds of four had left it in about 15 minutes.
+
+SEED3_RESULT
+
+## Run W: the counted events registered, the framer free again
+
+Commit 241a803 registers the framer's missing-frame, phase-error and late
+events before the counters of `OUT_ERRORS`, against the cause of the
+`clk_out` misses of run T, and takes the framer out of the collector's
+region again, against the legalisation stalls of runs U and V. The
+floorplan is then that of run T. `make pnr` ran on a worktree of 241a803.
+Packing gives 71,056 LUT4 (85.0 %), 57,974 flip-flops, 2,165 LUT RAM write
+ports, 105 block RAMs and 112 multipliers.
+
+No seed left strict legalisation: the four were stopped after 105
+minutes in it. The same netlist was then placed on seed 1 with each of
+the four regions left out in turn (`FLOORPLAN_HOST=0`, `FLOORPLAN_LEAVES=0`,
+`FLOORPLAN_LINKS=0`, `FLOORPLAN_COLLECTOR=0`) and on seeds 1 to 4 with no
+region at all. None of them left strict legalisation within 12 to 35
+minutes, and all were stopped. As a control, the netlist of run T placed on
+seed 1 beside them with the committed floorplan legalised in under five
+minutes. Three netlists between the two then each legalised on seed 1 in
+under three minutes: 241a803 with the link receiver of b844d59, and
+241a803 with only one of the receiver's two changes (the marker search, or
+the word flags).
+
+| Netlist | Floorplan | Seeds that left strict legalisation |
+|---|---|---|
+| b844d59 (runs T, U and the control) | T, U | 4 of 4, 3 of 4, 1 of 1 |
+| a217356 (run V) | U | 1 of 4 |
+| 241a803 (run W) | T, T less one region, none | 0 of 4, 0 of 4, 0 of 4 |
+| 241a803, receiver of b844d59 | T | 1 of 1 |
+| 241a803, marker search only | T | 1 of 1 |
+| 241a803, word flags only | T | 1 of 1 |
+
+The stall therefore follows the netlist, not one region: each of the
+receiver's two changes alone legalised on the one seed tried, and both
+together stalled on every seed and floorplan tried. The static placer's
+strict legaliser places the cells largest cluster first, each at a random
+site near its solver position. After one pass over all cells it rips up
+placed cells only rarely, so a cell that finds no free legal site keeps
+searching and the step does not end. At 85 % of the LUTs and 69 % of
+the flip-flops the free sites are few, and whether some cell runs out of
+them depends on the whole netlist. This was read from the placer's source
+and matches every stall above, but which cell stalls was not found,
+because nextpnr prints nothing inside the step.
+
+No seed of runs V and W meets the sign-off rule, so grade 8 is not signed
+off at 241a803.
+
 ## What follows
 
-1. Run U, or its floorplan on a seed that routes, to the end: the framer
-   held by the beam pins removes the `clk_out` misses of run T.
-2. The link receiver's word alignment in fewer LUT levels or a smaller
-   region, against the `clk_la` misses of seeds 2 and 4 of run T.
-3. Less logic, so that router1 does not take two hours a seed: the
+1. Fewer occupied sites, so that the strict legaliser finds a free site
+   for every cell and router1 does not take two hours a seed: the
    adaptation unit at 7,866 LUT cells, the calibration solve and the
-   engines' LUT RAM and carry chains are the largest shares.
+   engines' LUT RAM (about 820 slice positions an engine) and carry chains
+   are the largest shares, and 103 block RAMs are free.
+2. A time limit on strict legalisation in `scripts/pnr.sh`, so that a
+   stalled seed is reported as failed instead of holding a core for hours.
+3. Then `make pnr` at the RTL of 241a803, whose link receiver and framer
+   remove the `clk_la` and `clk_out` misses of runs T and U.
 4. The reset bridge's flag held local to its own reset logic, with a
    separate launch register towards the far domain (the flag paths of
-   run S and of seed 4 at 6ab97c8); none of run T's seeds missed on it.
+   run S and of seed 4 at 6ab97c8).
 5. Grade 7 at unchanged rates, and the I/O timing of the element links and
    RGMII receive, which close only on assumed figures.
 

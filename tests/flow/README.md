@@ -6,7 +6,15 @@ printed and once with each fault: a clock at nextpnr's 12 MHz default or at
 another frequency, a clock missing, a clock not in the table, a missed
 clock, an unrouted log, a hold violation, an unparsed clock line and a
 missing log. It also checks that the summary's clock table agrees with the
-`FREQUENCY` lines of `constraints/wairoa.lpf`. The tests run in the model
-stage of CI:
+`FREQUENCY` lines of `constraints/wairoa.lpf`.
+
+`test_pnr_watchdog.py` runs `scripts/pnr.sh` on two seeds with a stand-in
+for nextpnr-ecp5 whose seed 1 stays in strict legalisation, and checks
+that the seed is stopped after `LEGALISE_SECONDS`, that the other seed is
+left alone and that the run and its summary fail. With the limit set above
+the test's own time-out the test fails, as it should on a flow that lets a
+stall run on.
+
+The tests run in the model stage of CI:
 
     python3 -m pytest -q tests/flow
