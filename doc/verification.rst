@@ -777,6 +777,14 @@ and adapting (``tests/cases/full_convergence.json``).
      - b2a91a2
      - 1,037,870 passed, 0 failed, no known miss, 820 s with three runs at
        once, with the RTL of aa6005a
+   * - short, 52 scenarios
+     - 75ef64e
+     - 1,037,870 passed, 0 failed, no known miss, 912 s in the CI lane on a
+       clean clone, with the RTL of 241a803
+   * - full
+     - 241a803
+     - 105,045 beam frames compared, 596,328 passed, 0 failed, 1,043 s
+       (``runs/full_sim``)
 
 .. list-table:: New scenarios on the RTL of 5da2fab, before the mends
    :header-rows: 1

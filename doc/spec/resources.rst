@@ -3,10 +3,10 @@ Resources
 
 The whole image was synthesized by ``scripts/synth.sh 12`` and packed into
 the LFE5U-85F with the full pin file by ``scripts/pack.sh 12`` in CI on a
-clean clone of commit ef5eccd, whose RTL is that of commit b844d59. The
+clean clone of commit 75ef64e, whose RTL is that of commit 241a803. The
 packer's counts are the measured use of the image.
 
-.. list-table:: Whole image, 12 beams, RTL of commit b844d59
+.. list-table:: Whole image, 12 beams, RTL of commit 241a803
    :header-rows: 1
 
    * - Resource
@@ -15,12 +15,12 @@ packer's counts are the measured use of the image.
      - Share
      - Requirements' table
    * - LUT4 (``TRELLIS_COMB``)
-     - 71,262
+     - 71,056
      - 83,640
-     - 85.2 %
+     - 85.0 %
      - 51,400
    * - flip-flops
-     - 57,967
+     - 57,974
      - 83,640
      - 69.3 %
      -
@@ -55,9 +55,9 @@ The engine with the decision-directed loop, out of context at commit
 block RAMs here, so twelve of them would add about 13,600 LUT4 and 60
 block RAMs, and the image would need about 84,700 LUT4 at 12 beams and
 89,200 at 13, before the adaptation unit's loop update, against the
-device's 83,640. At 85 % the image places, but router1 takes over two
-hours a seed and grade 8 is not yet met (runs T and U of
-``runs/pnr_grade8``). The loop therefore needs shared
+device's 83,640. At 85 % router1 takes over two hours a seed (run T
+of ``runs/pnr_grade8``), and at commit 241a803 the placer's strict
+legalisation did not end on any seed tried (run W). The loop therefore needs shared
 logic between engines and smaller units before it can be integrated, and
 the 13-beam total is projected, not measured, for that image.
 

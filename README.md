@@ -57,23 +57,23 @@ commit 8c8969c (runs L1 and L2 of `runs/pnr_grade8`).
 ## Status
 
 Figures name the commit and the run record they come from. The last RTL
-change is commit b844d59; the flow, tests and documents changed after it.
+change is commit 241a803; the flow, tests and documents changed after it.
 
 | Requirement | State | Figure and where it comes from |
 |---|---|---|
 | Whole function at full size: 32 elements, 12 beams, both element links, calibration with its tone estimator and gain solve, beam link, Ethernet register bus, snapshot, telemetry, supervision, flash update | built, with the adaptive loop of the previous revision | every unit in `rtl/top/wairoa_top.sv`. The engines and the adaptation unit carry the pilot-reference loop, not the decision-directed loop that the specification now gives (known issue 1); telemetry's element powers, calibration windows and beam records are sent as zero (known issue 5) |
-| Bit-exact model defines every beam frame; RTL matches it at the pins | met for the short scenarios and one full-length run, with the RTL's pilot loop | 50 short scenarios, 943,653 checks, 0 failed and no known miss in CI on a clean clone of commit cf3ea19 (`doc/verification.rst`). Among them every clock domain reset alone while beams adapt, clock-stopping link outages, re-anchors up to 16 samples earlier, timed commands naming the next sample in every `clk_ctl` cycle of the period, the tone windows and their reports during a solve, telemetry record by record, supervision with a PLL lock loss, the snapshot read-out with seeds committed from it, and a flash update with its reboot pulse; full-length convergence scenario (200 pilot symbols, 32 elements, 12 beams), 105,045 frames compared, 596,328 checks, 0 failed at the RTL of b844d59 (`runs/full_sim/README.md`) |
+| Bit-exact model defines every beam frame; RTL matches it at the pins | met for the short scenarios and one full-length run, with the RTL's pilot loop | 52 short scenarios, 1,037,870 checks, 0 failed and no known miss in CI on a clean clone of commit 75ef64e (RTL of 241a803) (`doc/verification.rst`). Among them every clock domain reset alone while beams adapt, clock-stopping link outages, re-anchors up to 16 samples earlier, timed commands naming the next sample in every `clk_dp` arrival phase at the check, the tone windows and their reports during a solve, telemetry record by record, supervision with a PLL lock loss, the snapshot read-out with seeds committed from it, and a flash update with its reboot pulse; full-length convergence scenario (200 pilot symbols, 32 elements, 12 beams), 105,045 frames compared, 596,328 checks, 0 failed at 241a803 (`runs/full_sim/README.md`) |
 | Latency from the later element link's pins to the beam pins at most 2 µs and constant | met in simulation | first bit to first bit 1,451 to 1,457 ns against the specification's 1,464.84 ± 40.7 ns in every scenario, so the last bit leaves about 1.70 µs after the first (`runs/bringup/README.md`); identical after resets of each domain, a relock with another skew and a re-anchor (`tests/unit/relock`, `tests/unit/rephase`, `reset_*` scenarios) |
 | One link drops: other link and all beams continue, dropped link zeroed, weights held; rejoin within 10 ms, links up to 16 samples apart | met in simulation | `crc_drop`, `skew_16_errors`, `late_b_0` to `late_b_16`, `rejoin_adapt`, and `outage_adapt` and `outage_a_adapt` (either link's forwarded clock stopped while beams adapt) bit-exact; rejoin 11.9 to 13.3 µs after the frames return (`tests/unit/relock`) |
 | Convergence: every beam within 1.5 dB of the optimum SINR after 200 pilot symbols | **met by the bit-exact model, not by the RTL** | decision-directed loop in the model: 144 of 144 verdict beams (worst 0.84 dB) and 144 of 144 beams of three held-out geometries (worst 1.11 dB) at commit 33073fa, floating-point copy within 0.081 dB (`runs/convergence/README.md`). The RTL's pilot loop gave 0 of 144 (`runs/convergence/attempts.md`) |
-| Each unit alone about a third faster than its clock on grade 8 (131 MHz for `clk_dp` units) | met | beam engine 147.7 to 163.0 MHz (2705da4); adaptation unit 223.2 and 205.0 MHz `clk_dp`, 136.6 and 135.3 MHz `clk_ctl` (0cc95df); calibration with the tone estimator 133.2 to 143.5 MHz `clk_dp`, 135.9 to 153.8 MHz `clk_ctl` (5f30e22), and 142.6 and 133.7 MHz on seed 1 after the tone report fix (c8c6dd9); telemetry sampler 174.3 and 161.3 MHz (07132cc); link receiver 203.2 to 209.2 MHz (a217356); output link 215.8 and 210.8 MHz `clk_dp`, 189.4 and 190.7 MHz `clk_out` at 12 and 13 beams (212561b); Ethernet port 171.0 to 181.3 MHz (6ab97c8); snapshot buffer 184.0 to 198.7 MHz `clk_eth` (figures in each unit's section of the specification) |
-| Every clock met on grade 8 with real I/O | **not met at the last RTL commit** | run T (`make pnr` at ef5eccd, RTL of b844d59, 85.2 % of the LUTs) routed all four seeds with no hold violation: seed 1 meets every clock but `clk_out` (110.67 MHz against 122.88), seeds 2 to 4 miss `clk_out` (105.05 to 112.08 MHz) and `clk_la` (113.07 to 122.68 MHz); the `clk_out` misses come from framer LUTs placed 30 to 40 rows from the framer, which the floorplan of 5bd9eed holds by the beam pins: its one routed seed (run U, seed 3) meets `clk_out` at 133.48 MHz but misses `clk_la` at 115.09 MHz; last sign-off run R at 8f33238 (`runs/pnr_grade8/README.md`); known issue 3 |
+| Each unit alone about a third faster than its clock on grade 8 (131 MHz for `clk_dp` units) | met | beam engine 147.7 to 163.0 MHz (2705da4); adaptation unit 223.2 and 205.0 MHz `clk_dp`, 136.6 and 135.3 MHz `clk_ctl` (0cc95df); calibration with the tone estimator 133.2 to 143.5 MHz `clk_dp`, 135.9 to 153.8 MHz `clk_ctl` (5f30e22), and 142.6 and 133.7 MHz on seed 1 after the tone report fix (c8c6dd9); telemetry sampler 174.3 and 161.3 MHz (07132cc); link receiver 203.2 to 209.2 MHz (a217356); output link 207.7 and 222.1 MHz `clk_dp`, 170.0 and 189.4 MHz `clk_out` at 12 and 13 beams (241a803); Ethernet port 171.0 to 181.3 MHz (6ab97c8); snapshot buffer 184.0 to 198.7 MHz `clk_eth` (figures in each unit's section of the specification) |
+| Every clock met on grade 8 with real I/O | **not met at the last RTL commit** | at 241a803 no seed has been placed: every seed of run W, with the committed floorplan, with each region left out and with no region, stalled in the static placer's strict legalisation and was stopped; the netlist of b844d59 legalised beside it in under five minutes. Run T (RTL of b844d59, 85.2 % of the LUTs) routed all four seeds with no hold violation but missed `clk_out` on every seed and `clk_la` on three, on the two paths that 241a803 removes; run V (a217356) placed one seed of four; last sign-off run R at 8f33238 (`runs/pnr_grade8/README.md`); known issue 3 |
 | I/O timing | closed on assumed figures | specification section I/O timing: RGMII receive closes with the PHY's receive clock delay off on an assumed 2.0 ns receive clock insertion (margins 1.045 and 0.753 ns on grade 8); the element link inputs close by the trained input delay on an assumed 25 ps tap and an eye of 16 taps or more; both are to be measured at board bring-up (known issue 8) |
 | Grade 7 closure, 13-beam release | not started | the RTL takes `NUM_BEAMS` 13, and lint, synthesis and two short scenarios run at 13 beams; the link receiver alone reaches 171.7 to 188.6 MHz on grade 7 (a217356) |
 | Every port has its pin and I/O standard | met | 65 pins in `constraints/wairoa.lpf` from `scripts/pins/pinplan.py`, checked by `pinplan.py --check` and by packing without `--lpf-allow-unconstrained` |
 | Golden-image fallback | built and packed, not checked on a device | flash update unit, `flash_update` scenario against a flash model at the pins up to the reboot pulse; `make images` routes the golden and the update image and packs them compressed with their boot addresses, 1,635,102 and 1,637,240 bytes in 2 MiB regions (`runs/images/README.md`) |
 | Protocols model-checked before RTL | met | `make model`: host protocol 1,487,471 states; weight commit, updated for the preloaded shadow bank, 9,433,344 states in 118 s; no error, broken variants caught (`protocol/README.md`) |
-| CI near twenty minutes | met | `bash .ci/run` on a clean clone of commit cf3ea19: 8 stages passed in 934 s while six place-and-route runs shared the 15-core machine (top-level lane 912 s); 751 s at 6031916 on an otherwise idle machine; four lanes side by side (`Makefile`, target `ci`) |
+| CI near twenty minutes | met | `bash .ci/run` on a clean clone of commit 75ef64e: 8 stages passed in 932 s while four place-and-route runs shared the 15-core machine (top-level lane 912 s); four lanes side by side (`Makefile`, target `ci`) |
 
 ## Known issues
 
@@ -112,26 +112,29 @@ Every missed target, failing test and part not yet built, with its reason.
    stage that the plan gave, because the accelerated restart lost up to
    2.5 dB in the outage runs (design review A5). Record:
    `runs/convergence/README.md`.
-3. **Grade 8 not met at the last RTL commit.** Run T (`make pnr` at
-   ef5eccd, RTL of b844d59, 85.2 % of the LUTs, calibration's hard blocks
-   moved right of the link columns) routed all four seeds, router1 taking
-   126 to 145 minutes a seed (42 to 50 in run R). Seed 1 meets every clock but `clk_out`, 110.67 MHz against 122.88
-   (-0.90 ns), on one framer LUT placed 40 rows from the framer because it
-   also enables a counter read from `clk_ctl`; seeds 2 to 4 miss
-   `clk_out` the same way (-0.78 to -1.38 ns) and `clk_la` on the link
-   receiver's word alignment (-0.01 to -0.71 ns). No seed has a hold
-   violation. Run U (commit 5bd9eed) holds the
-   `clk_out` side of the output link with the collector by the beam pins:
-   its seed 3 meets `clk_out` (133.48 MHz, +0.65 ns) and every other clock
-   but `clk_la` (115.09 MHz, -0.55 ns); seeds 1 and 2 had not finished
-   routing after about two hours and seed 4 had not legalised when the
-   runs were stopped. The fill is what makes routing slow, and the link
-   receiver's alignment logic is the next cause to remove. The last
-   sign-off is run R at 8f33238 (`runs/pnr_grade8/README.md`).
+3. **Grade 8 not met at the last RTL commit.** At 241a803 (85.0 % of
+   the LUTs, 69.3 % of the flip-flops) no seed has left the static
+   placer's strict legalisation (run W): four seeds with the committed
+   floorplan stood in it for 105 minutes, and seed 1 with each region left
+   out and seeds 1 to 4 with no region for 12 to 35 minutes, before they
+   were stopped. The netlist of b844d59 legalised beside them in under five
+   minutes, and so did three netlists between the two, so the stall
+   follows the whole netlist at this fill rather than one region or one
+   change; the legaliser rarely rips up a placed cell after its first pass,
+   so a cell without a free legal site searches without end (read from
+   the placer's source; the cell was not identified). `scripts/pnr.sh` now
+   stops such a seed after 40 minutes and fails it. Before that, run T
+   (RTL of b844d59) routed all four seeds with no hold violation, router1
+   taking 126 to 145 minutes a seed; every seed missed `clk_out` (-0.78 to
+   -1.38 ns) on framer event logic pulled towards the `OUT_ERRORS`
+   counters' `clk_ctl` reader, and seeds 2 to 4 missed `clk_la` (-0.01 to
+   -0.71 ns) on the link receiver's seven-level word alignment. Commit
+   241a803 registers the counted events and a217356 cuts the alignment to
+   three levels, but no routed seed shows them yet. The last sign-off is
+   run R at 8f33238 (`runs/pnr_grade8/README.md`).
 4. **Resource use above the requirements' estimates.** The image packs at
-   71,262 LUT4 (85.2 %), 57,967 flip-flops, 105 block RAMs and 112
-   multipliers at the RTL of commit b844d59 against the requirements'
-   51,400 LUTs.
+   71,056 LUT4 (85.0 %), 57,974 flip-flops, 105 block RAMs and 112
+   multipliers at commit 241a803 against the requirements' 51,400 LUTs.
    The adaptation unit takes 7,866 LUT cells against 2,500 (its cause is
    recorded in its section), calibration with the tone estimator 4,251
    against 3,000 (the bit-serial solve's wide operands), control,
