@@ -11,8 +11,10 @@ seed and every floorplan variant tried stalled in the static placer's
 strict legalisation, and grade 8 is not signed off. Run T, on the RTL of
 commit b844d59 (85.2 % of the LUTs), routed all four seeds with no hold
 violation, but every seed misses `clk_out` by 0.78 to 1.38 ns and seeds 2
-to 4 also miss `clk_la`; seed 1 meets every other clock. Runs U and V
-show how far the fixes of those misses came before the stalls. Run S, one RTL change earlier, had no routed result. Run R (commit 8f33238, `scripts/pnr.sh
+to 4 also miss `clk_la`; seed 1 meets every other clock. Run V, at
+a217356 with the link receiver's shorter word alignment and the framer
+held with the collector, placed one seed of four, and that seed meets
+every clock with no hold violation (`clk_la` 157.95 MHz). Run S, one RTL change earlier, had no routed result. Run R (commit 8f33238, `scripts/pnr.sh
 12 8 1 2 3 4`, `make pnr`) meets the rule on all four seeds: every clock met with no hold violation, the
 smallest slack +0.36 ns (`clk_out`, seed 4). Run Q, one RTL change
 earlier, met on three seeds of four. The runs before them show how the
@@ -82,7 +84,7 @@ from RTL changes of other units between the two commits.
 | S | 7934c9a | as R, and variants of the link region and calibration sites | router1 | 1 to 4 | committed floorplan does not legalise; other settings placed, routing stopped while congested; see Run S |
 | T | ef5eccd (RTL of b844d59) | as R, calibration's hard blocks right of the link columns | router1 | 1, 2, 3, 4 | all routed in 126 to 145 minutes, no hold violation; every seed misses `clk_out` (105.05 to 112.08 MHz), seeds 2 to 4 also `clk_la`; seed 1 meets every other clock; see Run T |
 | U | 5bd9eed (RTL of b844d59) | as T, clk_out side of the output link held with the collector | router1 | 1, 2, 3, 4 | seed 3 routed: `clk_out` met (133.48 MHz), `clk_la` missed (115.09 MHz); seeds 1 and 2 still routing and seed 4 still legalising when stopped; see Run U |
-| V | a217356 | as U | router1 | 1, 2, 3, 4 | seeds 1, 2 and 4 still in strict legalisation after 35 minutes and stopped; seed 3 routed, see Run V |
+| V | a217356 | as U | router1 | 1, 2, 3, 4 | seeds 1, 2 and 4 still in strict legalisation after 35 minutes and stopped; seed 3 routed in 205 minutes and meets every clock with no hold violation; see Run V |
 | W | 241a803 | as T (framer free again) | router1 | 1, 2, 3, 4 | no seed left strict legalisation in 105 minutes; stopped. The same netlist with one region left out at a time (seed 1) and with no region at all (seeds 1 to 4) did not legalise either; see Run W |
 
 Run B is `scripts/pnr.sh 12 8 1 2 3`. Runs E to M add
@@ -669,7 +671,26 @@ Seed 3 legalised and went on to route. Seeds 1, 2 and 4 were still in the
 static placer's strict legalisation 35 minutes after entering it and were
 stopped; in run U three seeds of four had left it in about 15 minutes.
 
-SEED3_RESULT
+Seed 3 routed in 12,291 s of router1 (3 hours 25 minutes, against 134
+minutes for seed 3 of run U) and meets every clock with no hold violation
+(`scripts/pnr_summary.py build/pnr/b12_s8 3`: result PASS):
+
+| Seed | `clk_dp` | `clk_ctl` | `clk_out` | `clk_la` | `clk_lb` | `clk_eth` | RGMII receive | Hold violations |
+|---|---|---|---|---|---|---|---|---|
+| 3 | 103.91 (+0.55) | 69.38 (+5.93) | 151.79 (+1.55) | 157.95 (+1.81) | 147.80 (+1.37) | 147.32 (+1.21) | 173.13 (+2.22) | 0 |
+
+`clk_la` rises from 115.09 MHz in run U to 157.95 MHz, and its worst path
+is now the restart compare of the link receiver, not the word alignment.
+The `clk_dp` worst path runs from the timebase's slot read through the
+link B tag table and a carry chain to the timebase:
+
+    routing  2.61  3.01 Net read_slot[1] (18,35) -> (8,63)
+    routing  0.86  7.06 Net link_b.tags.0.3_DO_LUT4_B_Z_LUT4_Z_D_LUT4_Z_D_CCU2C_S1_S0[1] (11,64) -> (10,62)
+    routing  0.71  9.62 Net timebase.deliver[0]_TRELLIS_FF_Q_1_DI (12,60) -> (12,57)
+
+One seed of four is no sign-off, and the RTL of a217356 is not the last.
+
+![placement of run V, seed 3](placement_a217356_seed3.png)
 
 ## Run W: the counted events registered, the framer free again
 
