@@ -116,7 +116,7 @@ Every missed target, failing test and part not yet built, with its reason.
    the LUTs, 69.3 % of the flip-flops) no seed has left the static
    placer's strict legalisation (run W): four seeds with the committed
    floorplan stood in it for 105 minutes, and seed 1 with each region left
-   out and seeds 1 to 4 with no region for 12 to 35 minutes, before they
+   out and seeds 1 to 4 with no region for 10 to 35 minutes, before they
    were stopped. The netlist of b844d59 legalised beside them in under five
    minutes, and so did three netlists between the two, so the stall
    follows the whole netlist at this fill rather than one region or one
@@ -180,7 +180,11 @@ Every missed target, failing test and part not yet built, with its reason.
     and the tone reports; the testbench's PLL model puts about one
     `clk_ctl` edge in twenty 1 ps ahead of the `clk_dp` edge it should
     meet, so some crossings from `clk_ctl` to `clk_dp` land a cycle earlier
-    in simulation than the same edges would on the device; no simulation reaches a lost commit
+    in simulation than the same edges would on the device; the interface
+    leaves open whether `TONE_STATUS` `BUSY` holds until the solve's apply
+    has taken effect (the RTL clears it at the apply's answer) and whether
+    `GAIN_APPLY` reads back the solve's own apply, and neither is checked;
+    no simulation reaches a lost commit
     at the hold view's load, whose bound (section Clock-domain crossings,
     Hold state load) is derived only; telemetry's `EPOCH`, arrival
     margins, `SKEW` and receive counters are not compared, nor a dropped

@@ -706,7 +706,7 @@ No seed left strict legalisation: the four were stopped after 105
 minutes in it. The same netlist was then placed on seed 1 with each of
 the four regions left out in turn (`FLOORPLAN_HOST=0`, `FLOORPLAN_LEAVES=0`,
 `FLOORPLAN_LINKS=0`, `FLOORPLAN_COLLECTOR=0`) and on seeds 1 to 4 with no
-region at all. None of them left strict legalisation within 12 to 35
+region at all. None of them left strict legalisation within 10 to 35
 minutes, and all were stopped. As a control, the netlist of run T placed on
 seed 1 beside them with the committed floorplan legalised in under five
 minutes. Three netlists between the two then each legalised on seed 1 in
