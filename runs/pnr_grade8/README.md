@@ -712,11 +712,11 @@ seed 1 beside them with the committed floorplan legalised in under five
 minutes. Three netlists between the two then each legalised on seed 1 in
 under three minutes: 241a803 with the link receiver of b844d59, and
 241a803 with only one of the receiver's two changes (the marker search, or
-the word flags).
+the word flags). The three were still routing when they were stopped.
 
 | Netlist | Floorplan | Seeds that left strict legalisation |
 |---|---|---|
-| b844d59 (runs T, U and the control) | T, U | 4 of 4, 3 of 4, 1 of 1 |
+| b844d59 (runs T, U and the control) | T, U, T | 4 of 4, 3 of 4, 1 of 1 |
 | a217356 (run V) | U | 1 of 4 |
 | 241a803 (run W) | T, T less one region, none | 0 of 4, 0 of 4, 0 of 4 |
 | 241a803, receiver of b844d59 | T | 1 of 1 |
@@ -724,8 +724,9 @@ the word flags).
 | 241a803, word flags only | T | 1 of 1 |
 
 The stall therefore follows the netlist, not one region: each of the
-receiver's two changes alone legalised on the one seed tried, and both
-together stalled on every seed and floorplan tried. The static placer's
+receiver's two changes alone legalised on the one seed tried, both
+together legalised on one seed of four without the framer change (run V),
+and with it stalled on every seed and floorplan tried. The static placer's
 strict legaliser places the cells largest cluster first, each at a random
 site near its solver position. After one pass over all cells it rips up
 placed cells only rarely, so a cell that finds no free legal site keeps
@@ -745,14 +746,15 @@ off at 241a803.
    adaptation unit at 7,866 LUT cells, the calibration solve and the
    engines' LUT RAM (about 820 slice positions an engine) and carry chains
    are the largest shares, and 103 block RAMs are free.
-2. A time limit on strict legalisation in `scripts/pnr.sh`, so that a
-   stalled seed is reported as failed instead of holding a core for hours.
-3. Then `make pnr` at the RTL of 241a803, whose link receiver and framer
-   remove the `clk_la` and `clk_out` misses of runs T and U.
-4. The reset bridge's flag held local to its own reset logic, with a
+2. Then `make pnr` at the last RTL, whose link receiver and framer
+   remove the `clk_la` and `clk_out` misses of runs T and U (seed 3 of run
+   V shows the receiver's part). `scripts/pnr.sh` now stops a seed that
+   has stood in strict legalisation for `LEGALISE_SECONDS` (40 minutes)
+   and fails it, so a stall costs no more than that.
+3. The reset bridge's flag held local to its own reset logic, with a
    separate launch register towards the far domain (the flag paths of
    run S and of seed 4 at 6ab97c8).
-5. Grade 7 at unchanged rates, and the I/O timing of the element links and
+4. Grade 7 at unchanged rates, and the I/O timing of the element links and
    RGMII receive, which close only on assumed figures.
 
 ## Not checked
