@@ -62,7 +62,7 @@ change is commit 241a803; the flow, tests and documents changed after it.
 | Requirement | State | Figure and where it comes from |
 |---|---|---|
 | Whole function at full size: 32 elements, 12 beams, both element links, calibration with its tone estimator and gain solve, beam link, Ethernet register bus, snapshot, telemetry, supervision, flash update | built, with the adaptive loop of the previous revision | every unit in `rtl/top/wairoa_top.sv`. The engines and the adaptation unit carry the pilot-reference loop, not the decision-directed loop that the specification now gives (known issue 1); telemetry's element powers, calibration windows and beam records are sent as zero (known issue 5) |
-| Bit-exact model defines every beam frame; RTL matches it at the pins | met for the short scenarios and one full-length run, with the RTL's pilot loop | 52 short scenarios, 1,037,870 checks, 0 failed and no known miss in CI on a clean clone of commit 75ef64e (RTL of 241a803) (`doc/verification.rst`). Among them every clock domain reset alone while beams adapt, clock-stopping link outages, re-anchors up to 16 samples earlier, timed commands naming the next sample in every `clk_dp` arrival phase at the check, the tone windows and their reports during a solve, telemetry record by record, supervision with a PLL lock loss, the snapshot read-out with seeds committed from it, and a flash update with its reboot pulse; full-length convergence scenario (200 pilot symbols, 32 elements, 12 beams), 105,045 frames compared, 596,328 checks, 0 failed at 241a803 (`runs/full_sim/README.md`) |
+| Bit-exact model defines every beam frame; RTL matches it at the pins | met for the short scenarios and one full-length run, with the RTL's pilot loop | 52 short scenarios, 1,037,870 checks, 0 failed and no known miss in CI on clean clones of commits 75ef64e and 75a1183 (RTL of 241a803) (`doc/verification.rst`). Among them every clock domain reset alone while beams adapt, clock-stopping link outages, re-anchors up to 16 samples earlier, timed commands naming the next sample in every `clk_dp` arrival phase at the check, the tone windows and their reports during a solve, telemetry record by record, supervision with a PLL lock loss, the snapshot read-out with seeds committed from it, and a flash update with its reboot pulse; full-length convergence scenario (200 pilot symbols, 32 elements, 12 beams), 105,045 frames compared, 596,328 checks, 0 failed at 241a803 (`runs/full_sim/README.md`) |
 | Latency from the later element link's pins to the beam pins at most 2 µs and constant | met in simulation | first bit to first bit 1,451 to 1,457 ns against the specification's 1,464.84 ± 40.7 ns in every scenario, so the last bit leaves about 1.70 µs after the first (`runs/bringup/README.md`); identical after resets of each domain, a relock with another skew and a re-anchor (`tests/unit/relock`, `tests/unit/rephase`, `reset_*` scenarios) |
 | One link drops: other link and all beams continue, dropped link zeroed, weights held; rejoin within 10 ms, links up to 16 samples apart | met in simulation | `crc_drop`, `skew_16_errors`, `late_b_0` to `late_b_16`, `rejoin_adapt`, and `outage_adapt` and `outage_a_adapt` (either link's forwarded clock stopped while beams adapt) bit-exact; rejoin 11.9 to 13.3 µs after the frames return (`tests/unit/relock`) |
 | Convergence: every beam within 1.5 dB of the optimum SINR after 200 pilot symbols | **met by the bit-exact model, not by the RTL** | decision-directed loop in the model: 144 of 144 verdict beams (worst 0.84 dB) and 144 of 144 beams of three held-out geometries (worst 1.11 dB) at commit 33073fa, floating-point copy within 0.081 dB (`runs/convergence/README.md`). The RTL's pilot loop gave 0 of 144 (`runs/convergence/attempts.md`) |
@@ -73,7 +73,7 @@ change is commit 241a803; the flow, tests and documents changed after it.
 | Every port has its pin and I/O standard | met | 65 pins in `constraints/wairoa.lpf` from `scripts/pins/pinplan.py`, checked by `pinplan.py --check` and by packing without `--lpf-allow-unconstrained` |
 | Golden-image fallback | built and packed, not checked on a device | flash update unit, `flash_update` scenario against a flash model at the pins up to the reboot pulse; `make images` routes the golden and the update image and packs them compressed with their boot addresses, 1,635,102 and 1,637,240 bytes in 2 MiB regions (`runs/images/README.md`) |
 | Protocols model-checked before RTL | met | `make model`: host protocol 1,487,471 states; weight commit, updated for the preloaded shadow bank, 9,433,344 states in 118 s; no error, broken variants caught (`protocol/README.md`) |
-| CI near twenty minutes | met | `bash .ci/run` on a clean clone of commit 75ef64e: 8 stages passed in 932 s while four place-and-route runs shared the 15-core machine (top-level lane 912 s); four lanes side by side (`Makefile`, target `ci`) |
+| CI near twenty minutes | met | `bash .ci/run` on a clean clone of commit 75a1183: 8 stages passed in 859 s (top-level lane 839 s); 932 s at 75ef64e while four place-and-route runs shared the 15-core machine; four lanes side by side (`Makefile`, target `ci`) |
 
 ## Known issues
 
