@@ -91,11 +91,10 @@ Reset of one domain alone
      - the framer stops, the crossing to ``clk_dp`` is flushed and the
        frame in progress on the pins is cut. The rest of it, CRC word
        included, leaves as zeros. The framer is phased on the first
-       frame-start event after the crossing leaves reset (index p), and the
-       collector takes frames again from the next event, so frame p - 1 is
-       the first sent, in its scheduled slot, and the latency is unchanged.
-       The frames from the one cut (or the next to start, when the reset
-       falls between frames) to p - 2 are lost, 6 or 7 for a reset by
+       frame-start event after the crossing leaves reset (index p), and
+       frame p is the first sent, in its scheduled slot, at the unchanged
+       latency. The frames from the one cut (or the next to start, when the
+       reset falls between frames) to p - 1 are lost, 7 or 8 for a reset by
        ``RESET`` bit 2, depending on where in the frame it falls.
    * - ``clk_la``, ``clk_lb``
      - as the section Timebase and latency states.
