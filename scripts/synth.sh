@@ -13,9 +13,13 @@ name=$beams
 
 rtl=$(scripts/rtl_files.sh | tr '\n' ' ')
 
+# no wide-LUT muxes: with their PFUMX and L6MUX clusters the static
+# placer's strict legalisation did not end on most seeds at this fill, and
+# the LUT count is nearly the same without them
+
 yosys -l "$out/yosys_$name.log" -q -p "
   read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v $rtl --top wairoa_top -G NUM_BEAMS=$beams -G IMAGE_REGION=$region
-  synth_ecp5 -top wairoa_top -json $out/wairoa_$name.json
+  synth_ecp5 -nowidelut -top wairoa_top -json $out/wairoa_$name.json
   tee -o $out/utilization_$name.txt stat
 "
 

@@ -15,7 +15,7 @@ rtl="rtl/common/wairoa_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_toggle_rx.sv
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang $(echo $rtl) --top weight_adaptation
-  synth_ecp5 -top weight_adaptation -json $out/adapt.json
+  synth_ecp5 -nowidelut -top weight_adaptation -json $out/adapt.json
   tee -q -o $out/utilization.txt stat
 "
 

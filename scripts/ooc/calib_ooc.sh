@@ -15,7 +15,7 @@ rtl="rtl/common/wairoa_pkg.sv rtl/calib/calib_nco_pkg.sv rtl/common/cdc_sync.sv 
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang $(echo $rtl) --top element_calibration
-  synth_ecp5 -top element_calibration -json $out/calib.json
+  synth_ecp5 -nowidelut -top element_calibration -json $out/calib.json
   tee -q -o $out/utilization.txt stat
 "
 

@@ -10,7 +10,7 @@ mkdir -p "$out"
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang rtl/crossbar/element_crossbar.sv --top element_crossbar -G NUM_BEAMS=3 -G TRUNKS=1 -G BRANCHES=1
-  synth_ecp5 -top element_crossbar -json $out/branch_${speed}_${seed}.json
+  synth_ecp5 -nowidelut -top element_crossbar -json $out/branch_${speed}_${seed}.json
   tee -q -o $out/utilization_${speed}_${seed}.txt stat
 "
 

@@ -15,7 +15,7 @@ rtl="rtl/common/wairoa_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_toggle_rx.sv
 
 yosys -q -l "$out/yosys_${speed}_${seed}_g${delay}.log" -p "
   read_slang $(echo $rtl) --top beam_engine -G OUTPUT_DELAY=$delay
-  synth_ecp5 -top beam_engine -json $out/engine_${speed}_${seed}_g${delay}.json
+  synth_ecp5 -nowidelut -top beam_engine -json $out/engine_${speed}_${seed}_g${delay}.json
   tee -q -o $out/utilization_${speed}_${seed}_g${delay}.txt stat
 "
 

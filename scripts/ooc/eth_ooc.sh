@@ -21,13 +21,13 @@ rtl="rtl/common/wairoa_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_toggle_rx.sv
 # them; the full port is synthesized as well to show that it maps
 yosys -q -l "$out/yosys_core.log" -p "
   read_slang $(echo $rtl) --top eth_host_core
-  synth_ecp5 -top eth_host_core -json $out/eth_core.json
+  synth_ecp5 -nowidelut -top eth_host_core -json $out/eth_core.json
   tee -q -o $out/utilization_core.txt stat
 "
 yosys -q -l "$out/yosys_port.log" -p "
   read_verilog -lib +/ecp5/cells_bb.v
   read_slang $(echo $rtl) $eth/eth_rgmii_rx.sv $eth/eth_rgmii_tx.sv $eth/eth_host_port.sv --top eth_host_port
-  synth_ecp5 -top eth_host_port -json $out/eth_port.json
+  synth_ecp5 -nowidelut -top eth_host_port -json $out/eth_port.json
   tee -q -o $out/utilization_port.txt stat
 "
 # logic depth: the snapshot words must reach a register of the port with no

@@ -21,7 +21,7 @@ done
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang $(echo $rtl) --top flash_update
-  synth_ecp5 -top flash_update -json $out/flash.json
+  synth_ecp5 -nowidelut -top flash_update -json $out/flash.json
   tee -q -o $out/utilization.txt stat
 "
 grep -q "DP16KD" "$out/utilization.txt" || { echo "flash_ooc: buffers not in a block RAM" >&2; exit 1; }

@@ -39,7 +39,7 @@ yosys -q -l "$out/yosys.log" -p "
   chtype -map IDDRX2F IDDRX2F_FABRIC
   chtype -map DELAYF DELAYF_FABRIC
   hierarchy -top element_link_rx
-  synth_ecp5 -top element_link_rx
+  synth_ecp5 -nowidelut -top element_link_rx
   delete t:\$scopeinfo
   write_json $out/linkrx.json
   tee -q -o $out/utilization.txt stat

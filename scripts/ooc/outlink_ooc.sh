@@ -16,7 +16,7 @@ rtl="rtl/common/wairoa_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_toggle_rx.sv
 # the ODDRX2F cells need real pads, so the core is timed without them
 yosys -q -l "$out/yosys_$beams.log" -p "
   read_slang $(echo $rtl) --top beam_output_core -G NUM_BEAMS=$beams
-  synth_ecp5 -top beam_output_core -json $out/outlink_$beams.json
+  synth_ecp5 -nowidelut -top beam_output_core -json $out/outlink_$beams.json
   tee -q -o $out/utilization_$beams.txt stat
 "
 

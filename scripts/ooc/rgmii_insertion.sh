@@ -47,7 +47,7 @@ PY
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/eth/eth_rgmii_rx.sv $out/rgmii_probe.sv --top rgmii_probe
-  synth_ecp5 -top rgmii_probe -json $out/probe.json
+  synth_ecp5 -nowidelut -top rgmii_probe -json $out/probe.json
 "
 
 nextpnr-ecp5 --85k --package CABGA381 --speed "$speed" --json "$out/probe.json" \

@@ -16,7 +16,7 @@ rtl="rtl/common/wairoa_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_toggle_rx.sv
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang $(echo $rtl) --top snapshot_buffer
-  synth_ecp5 -top snapshot_buffer -json $out/snapshot.json
+  synth_ecp5 -nowidelut -top snapshot_buffer -json $out/snapshot.json
   tee -q -o $out/utilization.txt stat
 "
 
@@ -60,7 +60,7 @@ SV
 
 yosys -q -l "$out/yosys_top.log" -p "
   read_slang $(echo $rtl) $out/snapshot_ooc_top.sv --top snapshot_ooc_top
-  synth_ecp5 -top snapshot_ooc_top -json $out/snapshot_top.json
+  synth_ecp5 -nowidelut -top snapshot_ooc_top -json $out/snapshot_top.json
 "
 
 # the memory must be 64 block RAMs of 16,384 x 1, so no port needs a multiplexer

@@ -16,7 +16,7 @@ rtl="rtl/common/wairoa_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_toggle_rx.sv
 
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_slang $(echo $rtl) --top telemetry
-  synth_ecp5 -top telemetry -json $out/telemetry.json
+  synth_ecp5 -nowidelut -top telemetry -json $out/telemetry.json
   tee -q -o $out/utilization.txt stat
 "
 

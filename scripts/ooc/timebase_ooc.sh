@@ -14,7 +14,7 @@ rtl="rtl/common/wairoa_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_toggle_rx.sv
 
 yosys -q -l "$out/yosys.log" -p "
   read_slang $(echo $rtl) --top timebase
-  synth_ecp5 -top timebase -json $out/timebase.json
+  synth_ecp5 -nowidelut -top timebase -json $out/timebase.json
   tee -q -o $out/utilization.txt stat
 "
 

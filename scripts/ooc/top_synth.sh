@@ -12,7 +12,7 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -q -l "$out/yosys_$beams.log" -p "
   read_slang -v $cells $rtl --top wairoa_top -G NUM_BEAMS=$beams
-  synth_ecp5 -top wairoa_top -json $out/wairoa_$beams.json
+  synth_ecp5 -nowidelut -top wairoa_top -json $out/wairoa_$beams.json
   tee -q -o $out/utilization_$beams.txt stat
 "
 
