@@ -96,6 +96,8 @@ module tb_beam_rx (
     return text;
   endfunction
 
+  // the later link's frame, or the frame of a link that an anchor statement
+  // names alone, for a schedule anchored on it while the other is not joined
   function automatic real reference_time(input logic [23:0] index);
     real latest;
     real start;
@@ -109,7 +111,12 @@ module tb_beam_rx (
           period = period - 64'sd16777216;
         while (period < -64'sd8388608)
           period = period + 64'sd16777216;
-        start = frame_start_ps(link, stepped_period(link, period));
+        period = stepped_period(link, period);
+        start = frame_start_ps(link, period);
+        if (in_anchor(link, period)) begin
+          reference_known = 1;
+          return start;
+        end
         if (start > latest)
           latest = start;
         reference_known = 1;

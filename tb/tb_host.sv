@@ -646,6 +646,10 @@ module tb_host (
   // of the last R line.
   logic [31:0] last_read_data = 32'h0;
 
+  // R lines with =: the data of the last read of the same address
+  logic [31:0] read_by_address [0:65535];
+  bit          read_seen [0:65535];
+
   task automatic write_batch(inout int n, output bit answered);
     int          count;
     logic [31:0] data;
@@ -783,8 +787,18 @@ module tb_host (
             $sformatf("host.txt line %0d: %s %04x: bus status %0d", n + 1, host_kind[n] == "R" ? "read" :
                       host_kind[n] == "T" ? "timed command" : host_kind[n] == "L" ? "late timed command" : "write",
                       host_address[n][15:0], response[21]));
-      if (host_kind[n] == "R")
+      if (host_kind[n] == "R" && host_same[n] && !read_seen[host_address[n][15:0]])
+        fail(KIND_HOST, $sformatf("host.txt line %0d: read %04x with =, but the address was not read before",
+                                  n + 1, host_address[n][15:0]));
+      else if (host_kind[n] == "R" && host_same[n])
+        check(KIND_HOST, response32(24) == read_by_address[host_address[n][15:0]],
+              $sformatf("host.txt line %0d: read %04x gave %08x, the %08x of its last read expected", n + 1,
+                        host_address[n][15:0], response32(24), read_by_address[host_address[n][15:0]]));
+      if (host_kind[n] == "R") begin
         last_read_data = response32(24);
+        read_by_address[host_address[n][15:0]] = response32(24);
+        read_seen[host_address[n][15:0]] = 1'b1;
+      end
       if (host_kind[n] == "R" && host_check[n])
         check(KIND_HOST, response32(24) == host_data[n],
               $sformatf("host.txt line %0d: read %04x gave %08x, %08x expected", n + 1,

@@ -1,10 +1,11 @@
 `timescale 1ps/1ps
 
-// Frame period j of the case starts at start + j (Ts + drift). Periods
-// before frame 0 run the clock with the frame lane low, and so does every
-// period after the last line of the file. With +link_jitter_ps=J every lane
-// that changes holds a random level from J before to J after its edge, which
-// closes the eye at the pins by 2J.
+// Frame period j of the case starts at start + j (Ts + drift), later by the
+// bits of every delay step at or before j. Periods before frame 0 run the
+// clock with the frame lane low, and so do the bits a delay step adds and
+// every period after the last line of the file. With +link_jitter_ps=J every
+// lane that changes holds a random level from J before to J after its edge,
+// which closes the eye at the pins by 2J.
 module tb_link_tx #(
   parameter int LINK = 0
 ) (
@@ -36,6 +37,7 @@ module tb_link_tx #(
     logic    next_frame;
     logic [3:0] next_data;
     real     jitter;
+    int      idle;
     jitter = 0.0;
     void'($value$plusargs("link_jitter_ps=%f", jitter));
     wait (case_loaded);
@@ -49,6 +51,17 @@ module tb_link_tx #(
       unit = (SAMPLE_PS + link_drift_ps[LINK]) / 120.0;
       sent = period >= 0 && period < link_frames[LINK] && link_sent[LINK][period];
       stopped = period >= 0 && in_outage(LINK, period);
+
+      // idle bits that a delay step adds before this period
+      idle = int'((start - frame_start_ps(LINK, period - 1)) / unit) - 120;
+      for (int bit_number = 0; bit_number < idle; bit_number++) begin
+        wait_until(start - (idle - bit_number) * unit);
+        frame = 1'b0;
+        data = 4'b0;
+        wait_until(start - (idle - bit_number - 0.5) * unit);
+        clock = stopped ? 1'b0 : (bit_number % 2 == 0);
+      end
+
       for (int bit_number = 0; bit_number < 120; bit_number++) begin
         word = bit_number / 4;
         position = 3 - bit_number % 4;

@@ -277,6 +277,12 @@ package tb_pkg;
   int          step_line [0:1][0:MAX_STEPS-1];
   int          step_amount [0:1][0:MAX_STEPS-1];
   int          step_count [0:1];
+  int          delay_line [0:1][0:MAX_STEPS-1];
+  int          delay_bits [0:1][0:MAX_STEPS-1];
+  int          delay_count [0:1];
+  int          anchor_first [0:1][0:MAX_STEPS-1];
+  int          anchor_last [0:1][0:MAX_STEPS-1];
+  int          anchor_count [0:1];
 
   logic [15:0] expected_word [0:MAX_FRAMES-1][0:29];
   bit          expected_optional [0:MAX_FRAMES-1];
@@ -286,6 +292,7 @@ package tb_pkg;
   logic [31:0] host_address [0:MAX_HOST-1];
   logic [31:0] host_data [0:MAX_HOST-1];
   bit          host_check [0:MAX_HOST-1];
+  bit          host_same [0:MAX_HOST-1];
   int          host_count = 0;
 
   // expected telemetry records, a word not compared where known is clear
@@ -327,7 +334,20 @@ package tb_pkg;
   real osc_settle_ns = 20000.0;
 
   function automatic real frame_start_ps(input int link, input longint period);
-    return link_start_ps[link] + period * (SAMPLE_PS + link_drift_ps[link]);
+    real start;
+    start = link_start_ps[link] + period * (SAMPLE_PS + link_drift_ps[link]);
+    for (int n = 0; n < delay_count[link]; n++)
+      if (period >= delay_line[link][n])
+        start += delay_bits[link][n] * (SAMPLE_PS + link_drift_ps[link]) / 120.0;
+    return start;
+  endfunction
+
+  // a period of a link that an anchor statement times the beam frames against
+  function automatic bit in_anchor(input int link, input longint period);
+    for (int n = 0; n < anchor_count[link]; n++)
+      if (period >= anchor_first[link][n] && period <= anchor_last[link][n])
+        return 1;
+    return 0;
   endfunction
 
   function automatic bit in_outage(input int link, input longint period);
@@ -478,6 +498,8 @@ package tb_pkg;
       link_drift_ps[i] = 0.0;
       outage_count[i] = 0;
       step_count[i] = 0;
+      delay_count[i] = 0;
+      anchor_count[i] = 0;
     end
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -524,6 +546,28 @@ package tb_pkg;
           step_amount[link][step_count[link]] = last;
           step_count[link]++;
         end
+      end else if (tokens[0] == "delay" && count == 4 && parse_int(tokens[2])) begin
+        // the clock runs on through the added bits, so they come in whole clock periods
+        first = int_value;
+        last = parse_int(tokens[3]) ? int_value : -1;
+        if (first <= 0 || last <= 0 || last % 2 != 0 || delay_count[link] >= MAX_STEPS
+            || (delay_count[link] > 0 && first <= delay_line[link][delay_count[link] - 1]))
+          fail(KIND_SETUP, $sformatf("%s line %0d: bad delay step", path, line_number));
+        else begin
+          delay_line[link][delay_count[link]] = first;
+          delay_bits[link][delay_count[link]] = last;
+          delay_count[link]++;
+        end
+      end else if (tokens[0] == "anchor" && count == 4 && parse_int(tokens[2])) begin
+        first = int_value;
+        last = parse_int(tokens[3]) ? int_value : -1;
+        if (first < 0 || last < first || anchor_count[link] >= MAX_STEPS)
+          fail(KIND_SETUP, $sformatf("%s line %0d: bad anchor window", path, line_number));
+        else begin
+          anchor_first[link][anchor_count[link]] = first;
+          anchor_last[link][anchor_count[link]] = last;
+          anchor_count[link]++;
+        end
       end else begin
         fail(KIND_SETUP, $sformatf("%s line %0d: unparsed line", path, line_number));
       end
@@ -556,11 +600,14 @@ package tb_pkg;
       count = split(text);
       if (count == 0)
         continue;
+      if (host_count < MAX_HOST)
+        host_same[host_count] = 1'b0;
       if (count == 2 && (tokens[0] == "A" || tokens[0] == "U" || tokens[0] == "S" || tokens[0] == "D")
           && parse_hex(tokens[1])) begin
         tokens[2] = tokens[1];
         tokens[1] = "0";
-      end else if (count == 3 && tokens[0] == "M" && tokens[2] == "=" && parse_hex(tokens[1])) begin
+      end else if (count == 3 && (tokens[0] == "M" || tokens[0] == "R") && tokens[2] == "=" && parse_hex(tokens[1])) begin
+        host_same[host_count] = 1'b1;
         tokens[2] = "-";
       end else if (count != 3 || !(tokens[0] == "W" || tokens[0] == "T" || tokens[0] == "R" || tokens[0] == "M"
                                    || tokens[0] == "L" || tokens[0] == "E" || tokens[0] == "H" || tokens[0] == "P"

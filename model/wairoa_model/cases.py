@@ -16,7 +16,7 @@ from .frames import element_frames
 from .image import (BEAM_BASE, BEAM_STRIDE, CALIBRATION_BASE, CODE, COMMIT, GAIN_APPLY, HOLD_CLEAR, HOLD_SET, MASK,
                     PATTERN, PHASE, REFERENCE, SAMPLE_CYCLES, SEED, STEP, TONE_DELAY, TONE_FREQ, TONE_LENGTH,
                     TONE_LEVEL, TONE_R, TONE_START, TONE_STATUS, DROP_FRAMES, JOIN_OFFSET, LOCK_FRAMES,
-                    ANCHOR_TOLERANCE, OUT_ERRORS, Image, LinkStream, late_link_join, line_step)
+                    ANCHOR_TOLERANCE, OUT_ERRORS, REANCHORS, Image, LinkStream, late_link_join, line_step)
 from .datapath import UNITY_GAIN, gain_correct
 from .scenario import Scenario
 from .supervision import ALARM, ALARM_MASK, ALL_ALARMS, BEAM_HOLD, COUNTERS, CONDITION, EVENTS
@@ -56,6 +56,7 @@ SNAP_STATUS = 0x3001
 SNAP_DONE_COMPLETE = 0x13
 SNAPSHOT_SAMPLES = SNAPSHOT_BLOCKS * BLOCK_SAMPLES
 GAP = 17
+BIT_CYCLES = 5
 
 
 def parse_number(value):
@@ -179,39 +180,94 @@ def index_steps(case):
     return steps
 
 
-def step_rejoin(case, first, steps):
-    """Join of the links whose delay becomes shorter after an absence, and whether it re-anchors.
+def delay_steps(case):
+    """(line, bits) pairs of each link: from that line on its frames start ``bits`` bit times later."""
+    delays = {link: sorted((int(line), int(bits)) for line, bits in case.get("delay_steps", {}).get(link, []))
+              for link in LINK_SIDES}
+    for link in LINK_SIDES:
+        if any(bits <= 0 or bits % 2 for _, bits in delays[link]):
+            raise ValueError("a delay step adds a positive, even number of bit times, so the link clock keeps "
+                             "its phase")
+    return delays
+
+
+def step_rejoin(case, first, steps, delays):
+    """Joins of the links whose delay changes after an absence, and the re-anchors they make.
 
     A link that steps on line L sends nothing on at least DROP_FRAMES lines
     before L, so it drops, relocks on lines L to L + 7 and joins at its index
-    of line L + 47. The schedule re-anchors there when the later link's
-    arrival moves by more than ANCHOR_TOLERANCE cycles. When both links step,
-    they step on the same line by the same amount, so the link measured first
-    decides the new schedule and the other joins at the same index.
+    of line L + 47 (J). An index step makes the delay whole samples shorter,
+    a delay step makes it a number of bit times (five a clk_dp cycle) longer.
+    When both links step, on the same line, the link whose frames now arrive
+    first is measured first and decides against the old schedule, with the
+    stored skew standing in for the other link. The other link is decided
+    against the schedule that this leaves: within ANCHOR_TOLERANCE it joins
+    at J. Otherwise it moves the schedule, at J when the first link joined
+    the old one, and when the first link re-anchored it is refused at the
+    start of the new schedule, relocks from R = J and re-anchors at J + 47.
     """
-    stepping = [link for link in LINK_SIDES if steps[link]]
+    stepping = [link for link in LINK_SIDES if steps[link] or delays[link]]
     if not stepping:
         return None
-    if any(len(steps[link]) > 1 for link in stepping) or len({tuple(steps[link]) for link in stepping}) > 1:
-        raise ValueError("one index step per case, the same on both links when both step")
+    changes = {link: steps[link] + delays[link] for link in stepping}
+    if any(len(steps[link]) > 1 or len(delays[link]) > 1 for link in stepping) \
+            or len({line for link in stepping for line, _ in changes[link]}) > 1:
+        raise ValueError("one step line per case, the same on both links when both step")
+    if any(steps[link] for link in stepping) and len({tuple(steps[link]) for link in stepping}) > 1:
+        raise ValueError("an index step is the same on both links when both step")
     if case.get("telemetry") or case.get("snapshot") or case.get("late_start") or case.get("resets") \
             or case.get("faults") or case.get("outages") or any(entry.get("adapt") for entry in case["beam_settings"]):
-        raise ValueError("an index step is modelled with every beam in hold and no other fault")
+        raise ValueError("an index or delay step is modelled with every beam in hold and no other fault")
     if any(case["timing"]["drift_ps"][link] for link in LINK_SIDES):
-        raise ValueError("an index step is modelled without drift")
-    line, step = steps[stepping[0]][0]
+        raise ValueError("an index or delay step is modelled without drift")
+    line = changes[stepping[0]][0][0]
     for link in stepping:
         if not any(last == line - 1 and last - start + 1 >= DROP_FRAMES
                    for start, last in case.get("unsent", {}).get(link, [])):
             raise ValueError(f"link {link} must send nothing on the {DROP_FRAMES} lines before its index step")
+
+    def shift(link):
+        return sum(step for _, step in steps[link]), sum(bits for _, bits in delays[link]) / BIT_CYCLES
+
+    def clear_of_tolerance(delta):
+        if ANCHOR_TOLERANCE - 2 <= abs(delta) <= ANCHOR_TOLERANCE + 2:
+            raise ValueError("the arrival moves within 2 cycles of ANCHOR_TOLERANCE")
+        return abs(delta) > ANCHOR_TOLERANCE
+
     cycles = {link: case["timing"]["start_ps"][link] / SAMPLE_PS * SAMPLE_CYCLES for link in LINK_SIDES}
-    moved = {link: cycles[link] - (SAMPLE_CYCLES * step if link in stepping else 0) for link in LINK_SIDES}
-    shift = max(moved.values()) - max(cycles.values())
-    if ANCHOR_TOLERANCE - 2 <= abs(shift) <= ANCHOR_TOLERANCE + 2:
-        raise ValueError("the arrival moves within 2 cycles of ANCHOR_TOLERANCE")
-    returned = {link: (first + line + step) & 0xFFFFFFFF for link in stepping}
-    return {"join": (first + line + step + LOCK_FRAMES - 1 + JOIN_OFFSET) & 0xFFFFFFFF,
-            "reanchor": abs(shift) > ANCHOR_TOLERANCE, "returned": returned}
+    moved = {link: cycles[link] - SAMPLE_CYCLES * shift(link)[0] + shift(link)[1] for link in LINK_SIDES}
+    returned = {link: (first + line + shift(link)[0]) & 0xFFFFFFFF for link in stepping}
+    join = (first + line + shift(stepping[0])[0] + LOCK_FRAMES - 1 + JOIN_OFFSET) & 0xFFFFFFFF
+    result = {"join": join, "returned": returned, "reanchors": [], "refused": {}, "joins": {}, "anchored": None}
+    anchor = max(cycles.values())
+    if len(stepping) == 1 or moved["a"] == moved["b"]:
+        if clear_of_tolerance(max(moved.values()) - anchor):
+            result["reanchors"].append(join)
+        result["joins"] = {link: join for link in stepping}
+        return result
+    if abs(moved["a"] - moved["b"]) < 2:
+        raise ValueError("the links return within 2 cycles of each other, so either may be measured first")
+    early, late = sorted(LINK_SIDES, key=lambda link: moved[link])
+    skew = (cycles["b"] - cycles["a"]) * (1 if early == "a" else -1)
+    if clear_of_tolerance(moved[early] + max(0.0, skew) - anchor):
+        result["reanchors"].append(join)
+        anchor = moved[early] + max(0.0, skew)
+    result["joins"][early] = join
+    if not clear_of_tolerance(moved[late] - anchor):
+        result["joins"][late] = join
+    elif not result["reanchors"]:
+        result["reanchors"].append(join)
+        result["joins"][late] = join
+    else:
+        if skew > 0:
+            raise ValueError("the first link's schedule is anchored on the skew it predicts, which the "
+                             "testbench does not time")
+        rejoin = (join + LOCK_FRAMES - 1 + JOIN_OFFSET) & 0xFFFFFFFF
+        result["refused"][late] = join
+        result["joins"][late] = rejoin
+        result["reanchors"].append(rejoin)
+        result["anchored"] = early
+    return result
 
 
 def busy_reads(number, start, length_bits):
@@ -256,6 +312,7 @@ def generate(case, out):
     signal = case["signal"]
     scenario = Scenario(signal["geometry"], signal["variant"], signal["snr_db"])
     steps = index_steps(case)
+    delays = delay_steps(case)
     advance = max(line_step(steps[link], frames) for link in LINK_SIDES)
     raw = scenario.raw_samples(first, frames + advance)
     indices = (first + np.arange(frames + advance)) & 0xFFFFFFFF
@@ -290,7 +347,8 @@ def generate(case, out):
     (out / "timing.txt").write_text("".join(
         f"start {link} {timing['start_ps'][link]}\ndrift {link} {timing['drift_ps'][link]}\n" for link in LINK_SIDES)
         + "".join(f"outage {link} {first_line} {last_line}\n" for link, first_line, last_line in outages)
-        + "".join(f"index {link} {line} {step}\n" for link in LINK_SIDES for line, step in steps[link]))
+        + "".join(f"index {link} {line} {step}\n" for link in LINK_SIDES for line, step in steps[link])
+        + "".join(f"delay {link} {line} {bits}\n" for link in LINK_SIDES for line, bits in delays[link]))
 
     # host transactions, commit and hold indices placed after the estimated arrival of their line
     host = case["host"]
@@ -432,6 +490,7 @@ def generate(case, out):
     # a link that sends nothing for DROP_FRAMES periods or more before them
     # leaves LOCKED, one LINK_DROP
     counted = 0
+    unchanged = set()
     for entry in case.get("reads", []):
         line = int(entry["line"])
         transactions += [("F", 0, f"unsent_{link}") for link in LINK_SIDES
@@ -439,7 +498,14 @@ def generate(case, out):
                          if counted <= start and last < line and last - start + 1 >= DROP_FRAMES]
         counted = line
         transactions.append(("A", 0, (first + line) & 0xFFFFFFFF))
-        transactions += [("R", parse_number(address), None) for address in entry["addresses"]]
+        transactions += [("R", parse_number(address), None) for address in entry.get("addresses", [])]
+        # registers the model does not give, read back to back: the first
+        # read of each in the case is not checked, and every later one must
+        # return its data
+        for _ in range(int(entry.get("repeat", 1))):
+            for address in map(parse_number, entry.get("unchanged", [])):
+                transactions.append(("=" if address in unchanged else "Q", address, None))
+                unchanged.add(address)
 
     # resets of one domain: the host waits for the index, writes RESET and
     # waits again until the window of optional frames has passed. A clk_eth
@@ -521,10 +587,19 @@ def generate(case, out):
             image.anchor_epoch += int(reanchor)
             if reanchor:
                 image.supervision.event("reanchor")
-    rejoin = step_rejoin(case, first, steps)
-    if rejoin and rejoin["reanchor"]:
-        image.reanchor_indices.append(rejoin["join"])
-        image.supervision.event("reanchor")
+    rejoin = step_rejoin(case, first, steps, delays)
+    if rejoin:
+        for index in rejoin["reanchors"]:
+            image.reanchor_indices.append(index)
+            image.supervision.event("reanchor")
+        # a refused link's receiver leaves LOCKED for the restart, one more LINK_DROP
+        for link in rejoin["refused"]:
+            image.refusals[LINK_SIDES.index(link)] += 1
+            image.supervision.event("link_" + link)
+    if any(address == REANCHORS for kind, address, _ in transactions if kind == "R") and (
+            any(entry["domain"] == "dp" for entry in case.get("resets", []))
+            or any(entry["fault"] == "main_unlock" for entry in case.get("faults", []))):
+        raise ValueError("REANCHORS is not modelled across a clk_dp reset")
     if any(address == OUT_ERRORS for kind, address, _ in transactions if kind == "R") and (
             any(entry["domain"] == "out" for entry in case.get("resets", []))
             or any(entry["fault"] == "main_unlock" for entry in case.get("faults", []))):
@@ -551,6 +626,9 @@ def generate(case, out):
     streams = {link: LinkStream.from_lines(model_lines[link], first, steps[link]) for link in LINK_SIDES}
     for stream in streams.values():
         stream.joined_from = (first + start_line) & 0xFFFFFFFF
+    if rejoin:
+        for link, index in rejoin["refused"].items():
+            streams[link].refused.add(index)
     played = frames - start_line
     beam_words, known = image.play(streams["a"], streams["b"], (first + start_line) & 0xFFFFFFFF, played)
     begin = (last_commit - first - start_line) & 0xFFFFFFFF
@@ -562,15 +640,24 @@ def generate(case, out):
     # the old schedule plays frames of the returned link's new indices with
     # the latency of its old delay, which the testbench does not time, and
     # no frame is sent in the re-anchor gap
+    # while a refused link waits for its second join, the schedule is
+    # anchored on the other link alone, and its frames are timed against it
     skipped = np.zeros(played, dtype=bool)
-    if rejoin and rejoin["reanchor"]:
+    if rejoin and rejoin["reanchors"]:
         join = rejoin["join"]
         returned = min(rejoin["returned"].values(), key=lambda index: (index - first) & 0xFFFFFFFF)
         windows.append((returned, (join - GAP - returned) & 0xFFFFFFFF, "step", 0))
-        offset = (join - GAP - first - start_line) & 0xFFFFFFFF
-        if not begin < offset < end - GAP:
-            raise ValueError("the re-anchor gap lies outside the expected range")
-        skipped[offset:offset + GAP] = True
+        for index in rejoin["reanchors"]:
+            offset = (index - GAP - first - start_line) & 0xFFFFFFFF
+            if not begin < offset < end - GAP:
+                raise ValueError("the re-anchor gap lies outside the expected range")
+            skipped[offset:offset + GAP] = True
+        if rejoin["anchored"]:
+            link = rejoin["anchored"]
+            lines_from = (join - first - sum(step for _, step in steps[link])) & 0xFFFFFFFF
+            lines_to = (rejoin["reanchors"][-1] - GAP - 1 - first - sum(step for _, step in steps[link])) & 0xFFFFFFFF
+            with open(out / "timing.txt", "a") as timing_file:
+                timing_file.write(f"anchor {link} {lines_from} {lines_to}\n")
     optional = np.zeros(played, dtype=bool)
     for reset_index, window, _, _ in windows:
         offset = (reset_index - first - start_line) & 0xFFFFFFFF
@@ -615,6 +702,8 @@ def generate(case, out):
             host_lines.append(f"D {value:08x}")
         elif kind == "Q":
             host_lines.append(f"R {address:04x} -")
+        elif kind == "=":
+            host_lines.append(f"R {address:04x} =")
         elif kind == "M":
             host_lines.append(f"M {address:04x} " + ("=" if value is None else f"{value:08x}"))
         elif kind == "F":

@@ -53,6 +53,7 @@ LINK_SIDES = ("a", "b")
 LINK_BASE = 0x1000
 LINK_STRIDE = 0x100
 REFUSALS = 0x05
+REANCHORS = 0x1202
 OUT_ERRORS = 0x4002
 # the swap of an update is seen in clk_ctl a few cycles after its index
 SWAP_SETTLE = 8
@@ -84,6 +85,7 @@ class LinkStream:
     """Frames of one link by sample index, and the indices from which it is joined."""
     frames: dict = field(default_factory=dict)
     joined_from: int = None
+    refused: set = field(default_factory=set)
 
     @classmethod
     def from_lines(cls, lines, first_index, steps=()):
@@ -115,6 +117,7 @@ class Image:
         self.reset_gaps = []
         self.anchor_epoch = 0
         self.reanchor_indices = []
+        self.refusals = [0, 0]
         self.cut_frames = 0
         self.supervision = Supervision()
         self.tone = {TONE_FREQ: 0, TONE_LENGTH: 12, TONE_LEVEL: 8192, TONE_DELAY: 2048}
@@ -182,9 +185,12 @@ class Image:
             if not self.tone_windows:
                 raise RefusedCommand("tone report read before any window")
             return self._tone_read(len(self.tone_windows) - 1, address)
-        # no join of a modelled case is refused
         if address in (LINK_BASE + REFUSALS, LINK_BASE + LINK_STRIDE + REFUSALS):
-            return 0
+            return self.refusals[(address - LINK_BASE) // LINK_STRIDE]
+        # every modelled re-anchor is also a supervision event, and no case
+        # that reads the count resets clk_dp
+        if address == REANCHORS:
+            return self.supervision.counters[self.supervision.index("reanchor")]
         # each clk_dp reset completes the frame in progress with an inverted CRC
         if address == OUT_ERRORS:
             return self.cut_frames & 0xFFFF
@@ -455,9 +461,11 @@ class Image:
         timebase drops the link after eight indices without delivery, so a
         dropped link always relocks from HUNT. It counts from the next frame
         with a frame lane marker, locks on eight good frames in a row (the
-        last is k_L) and joins at k_L + 40. Frames that reach the buffer late
-        or with a wrong slot tag while the receiver stays LOCKED, and the
-        restart index that such a drop sends, are not modelled.
+        last is k_L) and joins at k_L + 40. A lock whose join index is in
+        ``refused`` gets a restart message with R at that index before frame R
+        arrives, so the receiver counts again from R. Frames that reach the
+        buffer late or with a wrong slot tag while the receiver stays LOCKED,
+        and the restart index that such a drop sends, are not modelled.
         """
         count = len(indices)
         delivered = np.zeros(count, dtype=bool)
@@ -469,6 +477,7 @@ class Image:
         good_run = 0
         state_joined = False
         join_at = link.joined_from
+        restart = None
         missed = 0
         for n, index in enumerate(indices):
             index = int(index)
@@ -485,12 +494,16 @@ class Image:
                 if receiver_bad == DROP_FRAMES:
                     receiver = "hunt"
             elif receiver == "count":
-                if good:
+                if good and (restart is None or at_or_after(index, restart)):
                     receiver_bad = 0
                     good_run += 1
                     if good_run == LOCK_FRAMES:
                         receiver = "locked"
                         join_at = (index + JOIN_OFFSET) & INDEX_MASK
+                        if join_at in link.refused:
+                            receiver, good_run, restart, join_at = "count", 0, join_at, None
+                elif good:
+                    receiver_bad = 0
                 else:
                     good_run = 0
                     receiver_bad += 1

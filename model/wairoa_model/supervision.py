@@ -50,6 +50,10 @@ class Supervision:
             self.event(event)
 
     @staticmethod
+    def index(name):
+        return EVENTS.index(name)
+
+    @staticmethod
     def owns(address):
         return ALARM <= address <= 0x00FF
 

@@ -327,3 +327,39 @@ def test_timed_sweeps_reach_both_parities():
         if sweep:
             parities.setdefault(sweep["kind"], set()).add(sweep["phases"])
     assert parities == {kind: {"odd", "even"} for kind in ("gain", "tone", "hold")}
+
+
+def test_delay_step_refuses_the_later_link(tmp_path):
+    case = json.loads((CASES / "both_later_refused.json").read_text())
+    generate(case, tmp_path)
+    first = int(case["first_index"], 0)
+    timing = (tmp_path / "timing.txt").read_text().splitlines()
+    assert timing[-3:] == ["delay a 1634 1190", "delay b 1634 606", "anchor b 1681 1710"]
+    join = (first + 1634 + 47) & 0xFFFFFF
+    rejoin = (join + 47) & 0xFFFFFF
+    lines = dict(read_lines(tmp_path / "expected.hex"))
+    assert lines[(join - 18) & 0xFFFFFF] is None
+    assert lines[join][0] >> 8 == 0x4A and lines[(rejoin - 18) & 0xFFFFFF][0] >> 8 == 0x4A
+    assert lines[rejoin][0] >> 8 == 0xD2
+    assert not any(((index - join + 17) & 0xFFFFFF) < 17 or ((index - rejoin + 17) & 0xFFFFFF) < 17
+                   for index in lines)
+    host = (tmp_path / "host.txt").read_text().splitlines()
+    assert host[-6:] == ["R 1005 00000001", "R 1105 00000000", "R 0038 00000002", "R 0039 00000001",
+                         "R 003a 00000002", "R 1202 00000002"]
+
+
+def test_delay_step_keeps_the_clock_phase(tmp_path):
+    case = json.loads((CASES / "both_later_refused.json").read_text())
+    case["delay_steps"]["b"] = [[1634, 605]]
+    with pytest.raises(ValueError, match="even number of bit times"):
+        generate(case, tmp_path)
+
+
+def test_unchanged_reads(tmp_path):
+    case = json.loads((CASES / "both_unsent_skew.json").read_text())
+    generate(case, tmp_path)
+    host = (tmp_path / "host.txt").read_text().splitlines()
+    skew = [line for line in host if line.startswith("R 1201")]
+    assert skew == ["R 1201 -"] + ["R 1201 ="] * 13
+    assert host[-7:-1] == ["R 1005 00000000", "R 1105 00000000", "R 0038 00000001", "R 0039 00000001",
+                           "R 003a 00000000", "R 1202 00000000"]

@@ -56,8 +56,8 @@ that does not parse is a failed check.
 | File | Line |
 |---|---|
 | `link_a.hex`, `link_b.hex` | one per sample period: control word (bit 0 set when the frame is sent), then 30 hex words |
-| `timing.txt` | `start a|b PS`, `drift a|b PS_PER_FRAME`, `outage a|b FIRST LAST`, `index a|b LINE STEP` |
-| `host.txt` | `W ADDRESS DATA`, `T ADDRESS INDEX`, `R ADDRESS EXPECTED`, `R ADDRESS -`, `L ADDRESS INDEX`, `E ADDRESS INDEX`, `H ADDRESS DATA`, `P ADDRESS EXPECTED`, `B ADDRESS EXPECTED`, `M ADDRESS DATA`, `M ADDRESS =`, `A INDEX`, `S BLOCK`, `D NS` or `U NS` |
+| `timing.txt` | `start a|b PS`, `drift a|b PS_PER_FRAME`, `outage a|b FIRST LAST`, `index a|b LINE STEP`, `delay a|b LINE BITS`, `anchor a|b FIRST LAST` |
+| `host.txt` | `W ADDRESS DATA`, `T ADDRESS INDEX`, `R ADDRESS EXPECTED`, `R ADDRESS -`, `R ADDRESS =`, `L ADDRESS INDEX`, `E ADDRESS INDEX`, `H ADDRESS DATA`, `P ADDRESS EXPECTED`, `B ADDRESS EXPECTED`, `M ADDRESS DATA`, `M ADDRESS =`, `A INDEX`, `S BLOCK`, `D NS` or `U NS` |
 | `snapshot.hex` | read only when `host.txt` has an `S` line: 1,024 lines of 32 words {I, Q} |
 | `expected.hex` | one per expected beam frame, 30 hex words, or `- INDEX` for a frame that may be missing and is not compared |
 | `telemetry.txt` | one per expected telemetry record: the record number, then every word of the payload in hex or `-` where it is not compared; empty when no telemetry is expected |
@@ -69,7 +69,10 @@ sample index must be the index of the link's first sent line plus the
 line distance, plus the `STEP` of every `index` statement of the link whose
 `LINE` is at or before `j`. A step stands for a delay that became `STEP`
 sample periods shorter, and the indices it skips keep the start times of
-their lines before the step. An unsent line keeps the clock running with the frame lane
+their lines before the step. A `delay` statement starts line `LINE` and
+every later line `BITS` bit times later, a delay that became longer, and
+the link model sends that many idle bits with the clock running before the
+line. `BITS` must be even so that the clock keeps its phase. An unsent line keeps the clock running with the frame lane
 low. An outage window (periods `FIRST` to `LAST` inclusive) stops the clock
 and holds every lane low. The clock runs from time zero, so the image sees
 clock edges before frame 0.
@@ -86,7 +89,7 @@ clock edges before frame 0.
 | frame lane | the frame lane is high for the four bits of word 0 only, and no frame is cut off |
 | ethernet | preamble, FCS, length, destination, IPv4 header checksum of every frame from the image |
 | telemetry records | every UDP datagram to the telemetry port from the image's port equals the line of `telemetry.txt` with its record number in length and in every compared word, and its `EPOCH` equals the host's epoch once learned; no record is received twice, none between the first and last listed is missing from the file, and every listed record is received by the end of the run. Records numbered below the first or above the last listed line are counted and not compared. With an empty file any telemetry datagram fails |
-| host transactions | response status, bus status and read data of each `host.txt` line |
+| host transactions | response status, bus status and read data of each `host.txt` line; an `R ADDRESS =` line must return the data of the last read of the address |
 | snapshot blocks | for an `S` line, request status 0, 1,024 bytes of data and every one of its 256 words equal to `snapshot.hex`; the message names the first wrong offset and input |
 | no unknown outputs | no X or Z on the beam clock and frame lane, RGMII transmit clock and `TX_CTL`, MDC, `phy_reset_n`, `flash_cs_n` and the LEDs after reset, on the RGMII data while `TX_CTL` is high, and on the beam lanes from the first expected frame on, because the engine banks hold no known content before their first commit (meaningful in Icarus only) |
 | watchdog | the run ends before `+timeout_ns`, by default 200 µs after the last link frame |
@@ -104,7 +107,10 @@ clock edges before frame 0.
 The beam clock is edge-aligned, so the checker samples each lane a quarter
 clock period after every clock edge. The latency reference for index `k` is
 the later of the two links' start times of frame `k`, taken from
-`timing.txt` whether or not the frame was sent. The later link's drift is
+`timing.txt` whether or not the frame was sent. Where an `anchor`
+statement covers the line of frame `k` of one link, that link's start time
+alone is the reference, because the schedule is then anchored on it while
+the later link waits to join. The later link's drift is
 allowed for over the frames since the first beam frame of the current
 schedule, plus 46 frames for the join before it.
 

@@ -47,9 +47,12 @@ Decimal numbers, one statement a line:
 | `drift a PS`, `drift b PS` | change of the frame period of that link in picoseconds per frame (may be negative or fractional) |
 | `outage a FIRST LAST`, `outage b FIRST LAST` | lines `FIRST` to `LAST` of that link (inclusive, counted from 0) are not sent, and the link clock stops with every lane low |
 | `index a LINE STEP`, `index b LINE STEP` | from line `LINE` on the link's frames carry indices `STEP` higher, as a link whose delay became `STEP` sample periods shorter |
+| `delay a LINE BITS`, `delay b LINE BITS` | from line `LINE` on the link's lines start `BITS` bit times (Ts / 120, five to a `clk_dp` cycle) later, as a link whose delay became that much longer; `BITS` is even, and the clock runs on through the added bits |
+| `anchor a FIRST LAST`, `anchor b FIRST LAST` | the beam frames of the indices that the link sends on lines `FIRST` to `LAST` are timed against that link alone, for a schedule anchored on it while the other link is not joined |
 
 Line `j` of a link starts at `start + j (Ts + drift)` with
-Ts = 244,140.625 ps. Both links must have a `start` line.
+Ts = 244,140.625 ps, plus the bits of every `delay` line at or before `j`.
+Both links must have a `start` line.
 
 ### host.txt
 
@@ -62,6 +65,7 @@ previous one has been answered:
 | `T ADDRESS INDEX` | timed command: a write to the apply register at `ADDRESS` with the effective sample index as data |
 | `R ADDRESS DATA` | read, whose data must equal `DATA` |
 | `R ADDRESS -` | read whose data is not checked |
+| `R ADDRESS =` | read whose data must equal that of the last read of `ADDRESS` |
 | `P ADDRESS DATA` | reads repeated until the data equal `DATA`, at most 2,000 times |
 | `L ADDRESS INDEX` | timed command that must be refused as late (bus status 2) |
 | `E ADDRESS INDEX` | timed command whose response is lost while the host port resets: the testbench discards the first response, stops the Ethernet oscillator so that `clk_eth` resets, sends the request again unchanged, expects `STALE_EPOCH`, learns the new epoch and reads `ADDRESS` back, which must return `INDEX` |
@@ -136,7 +140,8 @@ for a case without `telemetry`.
 | `resets` | list of `{"domain", "line", "window", "gap"}`: at the start of line `line` the host writes the domain's bit of `RESET` (`dp`, `ctl`, `out`, `la` or `lb`) and then waits `window` lines; the `gap` lines from `line` on (default `window`) are written as `- INDEX`. With `delay_ns` the host waits that long (a `D` line) before the write, and `reads` lists addresses read after the window, checked against the model. For `eth` the host sends a `HOLD_SET` of the last beam, which must be held, as an `E` line instead, or with `"register": true` writes bit 5 as an `H` line |
 | `outages` | inclusive ranges of lines of each link during which the link clock stops (`outage` lines of `timing.txt`); the lines are not sent |
 | `index_steps` | `{"a" or "b": [[line, step]]}`: from that line on the link sends indices `step` higher (`index` lines of `timing.txt`); one step a case, on one link or the same on both, after an `unsent` range of at least 8 lines that ends just before it, with every beam in hold, no drift and no other fault |
-| `reads` | list of `{"line", "addresses"}`: an `A` line to the index of `line`, then a read of each address, checked against the model |
+| `delay_steps` | `{"a" or "b": [[line, bits]]}`: from that line on the link's frames start `bits` bit times later (`delay` lines of `timing.txt`), `bits` even; placed as an index step, and when both links step, on the same line |
+| `reads` | list of `{"line", "addresses"}`: an `A` line to the index of `line`, then a read of each address, checked against the model. The addresses of `unchanged`, which the model does not give, are read next, `repeat` times (default 1) back to back, the first read of each in the case with `-` and every later one with `=` |
 | `write_batch` | `{"read", "writes"}`: a read of `read` that is not checked, then one batch of `M` lines with the `[address, data]` pairs of `writes`, data `"="` writing back the value read. The writes must leave every register as it was, because the model does not see them |
 | `outage_rejoin_gap` | lines after an outage written as `- INDEX`, during which the link is taken as not joined (100) |
 | `hold_clear_with_gain_apply` | every `HOLD_CLEAR` names the index of the `GAIN_APPLY` |
@@ -263,13 +268,22 @@ against `flash.hex`, and fails when the page words are packed little-endian.
   47 (J). When the later link's arrival moves by more than 4 `clk_dp`
   cycles the schedule re-anchors at J: the old schedule plays to J - 18,
   no frame is sent for J - 17 to J - 1 (they have no line), and
-  `ANCHOR_EPOCH` steps from J. When both links step, link B, measured
-  first, re-anchors and link A joins at the same J. The frames from the
-  first stepped index to J - 18 are optional lines, because the testbench
-  times them against the new delay while the old schedule plays them.
-  Every beam is in hold, so skipping the gap's indices changes no output.
-- No join of a modelled case is refused, so `REFUSALS` of both links reads
-  0. `OUT_ERRORS` counts one frame with an inverted CRC for every `clk_dp`
+  `ANCHOR_EPOCH` steps from J. A delay step is placed in the same way.
+  When both links step, the link whose frames now arrive first is measured
+  first and is decided against the old schedule with the stored skew. The
+  other link joins at the same J when it is within 4 cycles of the
+  schedule that this leaves. Otherwise, when the first link has
+  re-anchored, the other is refused once the new schedule has started
+  (one `REFUSALS` and one more `LINK_DROP`), relocks on J to J + 7 and
+  re-anchors at J + 47 with its own gap, and the frames from J to
+  J + 29 are timed against the first link alone (an `anchor` line). The
+  frames from the first stepped index to J - 18 are optional lines,
+  because the testbench times them against the new delay while the old
+  schedule plays them. Every beam is in hold, so skipping the gap's
+  indices changes no output.
+- No other join of a modelled case is refused, so `REFUSALS` reads 0
+  otherwise. `REANCHORS` counts the modelled re-anchors and is not
+  modelled across a `clk_dp` reset. `OUT_ERRORS` counts one frame with an inverted CRC for every `clk_dp`
   reset, which holds when each reset comes while a frame is on the pins
   (the testbench's `+dp_cut_frames`), and it is not modelled across a
   `clk_out` reset or a lock loss.
@@ -280,5 +294,5 @@ against `flash.hex`, and fails when the page words are packed little-endian.
   `RESET` of `clk_dp` a drop of each link, a `RESET` of `clk_la` or
   `clk_lb` a drop of that link, and an `L` line a `LATE_COMMAND`. Before
   the reads of a `reads` entry, every `unsent` range of 8 lines or more
-  since the previous entry counts a drop of its link, and an index step
-  that re-anchors counts a `REANCHOR`.
+  since the previous entry counts a drop of its link, and each re-anchor of
+  an index or delay step counts a `REANCHOR`.
