@@ -635,6 +635,24 @@ counts no check outside them fails.
        samples earlier. Link B's request re-anchors, and link A's waits
        for the new schedule. Both must be joined from J, and ``REFUSALS``
        of both links and their ``LINK_DROP`` counts are read
+   * - ``both_later_refused``, ``both_later_refused_13``
+     - link B 19 cycles later than link A, both links send nothing for
+       the same 34 periods and return 238 (A) and 121.2 (B) cycles later,
+       so link A is now 97.8 cycles later. Link B's request re-anchors at
+       J, and link A's request with the same J is decided at the new
+       schedule's start, where it must be refused. Link A relocks and
+       re-anchors at J + 47, so frames J to J + 29 carry link B alone and
+       are timed against it, and no index may be played twice
+       (``+reanchor_gap``). ``REFUSALS``, ``LINK_DROP``, the ``REANCHOR``
+       event count and ``REANCHORS`` are read. The 13-beam case lies half a
+       ``clk_dp`` cycle later against the frames
+   * - ``both_unsent_skew``
+     - link B 278 cycles later than link A, both links send nothing for
+       the same 12 periods and return at their old delays. ``SKEW`` is
+       read before the outage and 12 times back to back from its start,
+       and must not change. Both links must rejoin at their join indices
+       with ``REFUSALS``, the ``REANCHOR`` event count and ``REANCHORS`` at
+       0
    * - ``reset_dp_cut``
      - three ``clk_dp`` resets placed by ``D`` lines while word 2 to 7 of
        a beam frame is on the pins. That frame must be completed with zero
@@ -827,6 +845,41 @@ and adapting (``tests/cases/full_convergence.json``).
 The run times are those of one run at a time after the build. The whole
 short list with these five scenarios, on the same RTL, took 974 s with
 three runs at once and passed 760,979 checks outside the known misses.
+
+.. list-table:: New scenarios on the RTL of 5e21efc, before the mend of the timebase
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Scenario
+     - Checks, run time
+     - Failures
+   * - ``both_later_refused``
+     - 6,572 passed, 317 failed, 14 s
+     - ``ANCHOR_EPOCH 2 after index 4b0691, first frame 4b0693``: index
+       J = 4b0691 is re-anchored a second time by link A's request, so
+       J leaves at 241 cycles from link B (``latency 2451498.2 ps``), J + 1
+       is not sent and J + 2 leaves with ``ALARM`` and both links joined
+       (status 0xD3); ``REFUSALS`` of link A reads 0 for 1 and its
+       ``LINK_DROP`` count 1 for 2
+   * - ``both_later_refused_13``
+     - 6,436 passed, 317 failed, 12 s
+     - the same at 13 beams: ``ANCHOR_EPOCH 2 after index 4d0691, first
+       frame 4d0693``, ``latency 2462688.0 ps`` from J + 2 on
+   * - ``both_unsent_skew``
+     - 6,993 passed, 346 failed, 10 s
+     - the first ``SKEW`` read in the outage gives 0x800000B6 for
+       0x80000116, beam frames differ from index 2c067b, and ``REANCHOR``
+       events and ``REANCHORS`` read 2 for 0
+
+The run times are those of the simulation alone, four runs at once. On a
+scratch copy of the timebase that refuses a decision whose join index is
+no longer two ahead when it ends, and takes arrivals only from a receiver
+in ``LOCKED``, ``both_later_refused`` passed with 6,889 checks,
+``both_later_refused_13`` with 6,753 and ``both_unsent_skew`` with 7,341.
+That copy was not kept. ``both_earlier_6`` (6,962 checks),
+``late_a_earlier_8`` (6,956), ``static`` (14,311) and ``four_state``
+(1,611, Icarus) still pass on the RTL of 5e21efc with the new testbench
+and case generator.
 
 ``tone_windows`` failed with 2,916 checks (2,904 beam frames and 12
 register reads) when its case was made by a copy of the model that
