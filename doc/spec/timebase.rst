@@ -213,13 +213,18 @@ Join
 ----
 
 The timebase tracks the index ``c`` of the last completed slot of each
-link from the pointer. It measures the arrival epoch of a requesting link
-on the arrival of frame k\ :sub:`L` + 2 and then takes one of the decisions
-in the following sections. The join index is J = k\ :sub:`L` + 40. An
-accepted link is joined for every index from J (or from the first index of
-a new schedule, if later) until it drops. A request that is refused sends
-a restart message with R = J back to the receiver, so the receiver's next
-request comes from frames at or after J.
+link from the pointer. A join request sets ``c`` from k\ :sub:`L` and the
+pointer value sent with it, and from then on every advance of the pointer
+counts while the receiver is in ``LOCKED``. When the receiver leaves
+``LOCKED``, ``c`` holds until its next request, so the slots completed in
+the lock still play, later indices count as missing, and every arrival
+event belongs to one lock. The timebase measures the arrival epoch of a
+requesting link on the arrival of frame k\ :sub:`L` + 2 and then takes one
+of the decisions in the following sections. The join index is
+J = k\ :sub:`L` + 40. An accepted link is joined for every index from J (or
+from the first index of a new schedule, if later) until it drops. A request
+that is refused sends a restart message with R = J back to the receiver,
+so the receiver's next request comes from frames at or after J.
 
 A request is refused when the link's margin under the resulting schedule
 would exceed ``MAX_LEAD``, or when J is not at least two indices ahead of
@@ -327,10 +332,12 @@ schedule has started, and it is refused when its J is less than two indices
 ahead of the index in playout, so that link joins after its next lock.
 
 Whenever both links are joined, the skew is measured again at every
-arrival of link B and stored as known. The skew register keeps its value
-through every reset but the power-up reset, and the host can write it,
-with its known flag, from installation data. A written value takes effect
-at the next decision.
+arrival of link B and stored as known. A measurement is stored only while
+both receivers are in ``LOCKED`` and each link has arrived since its last
+join request, so the skew keeps its value while either link is out of
+lock. The skew register keeps its value through every reset but the
+power-up reset, and the host can write it, with its known flag, from
+installation data. A written value takes effect at the next decision.
 
 Re-anchor gap
 -------------

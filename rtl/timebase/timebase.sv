@@ -73,6 +73,7 @@ module timebase (
   localparam int MAX_LEAD         = 672;
   localparam int READ_WINDOW      = 29;
   localparam int GAP              = 17;
+  localparam logic [1:0] LOCKED   = 2'b11;
 
   localparam logic signed [15:0] TOLERANCE_CYCLES = 16'(ANCHOR_TOLERANCE);
   localparam logic signed [15:0] LEAD_CYCLES      = 16'(MAX_LEAD);
@@ -202,6 +203,8 @@ module timebase (
   logic [15:0] stamp [2];
   logic [15:0] scaled [2];
   logic        both_joined;
+  logic        locked [2];
+  logic        skew_from_locks;
   logic        decision_busy;
   logic        drop_now [2];
   logic [31:0] played_index;
@@ -214,16 +217,20 @@ module timebase (
     end else if (skew_write) begin
       skew       <= skew_write_value;
       skew_known <= skew_write_known;
-    end else if (skew_measure) begin
+    end else if (skew_measure && skew_from_locks) begin
       skew       <= arrival[1] - arrival[0];
       skew_known <= 1'b1;
     end
 
-  assign both_joined   = joined[0] && joined[1] && tracking[0] && tracking[1];
+  assign both_joined     = joined[0] && joined[1] && tracking[0] && tracking[1];
+  assign skew_from_locks = !frozen[0] && !frozen[1] && arrival_valid[0] && arrival_valid[1];
 
+  // the state crosses bit by bit, and LOCKED is entered only from COUNT,
+  // one bit away, so LOCKED is never read from a mix of two states
   always_comb
     for (int link = 0; link < 2; link++) begin
-      advance[link]        = !crossing_rst[link] && tracking[link] && !frozen[link]
+      locked[link]         = link_state[link] == LOCKED;
+      advance[link]        = !crossing_rst[link] && tracking[link] && !frozen[link] && locked[link]
                              && (slot_count[link] != slot_previous[link]);
       completed_next[link] = completed[link] + 32'd1;
     end
@@ -455,9 +462,10 @@ module timebase (
         slot_previous[link] <= slot_count[link];
         measured[link]      <= 1'b0;
 
+        // after a crossing reset or a lost lock, slots already complete still
+        // play, and no later advance counts until a new request gives the
+        // pointer its index again
         if (crossing_rst[link]) begin
-          // slots already complete still play, and no later advance counts
-          // until a new request gives the pointer its index again
           frozen[link]    <= 1'b1;
           requested[link] <= 1'b0;
           if (waiting && wait_link == link[0])
@@ -474,6 +482,8 @@ module timebase (
                                  + 32'($signed(slot_count[link] - join_pointer[link]));
           if (waiting && wait_link == link[0])
             waiting <= 1'b0;
+        end else if (!locked[link]) begin
+          frozen[link] <= 1'b1;
         end else if (advance[link]) begin
           completed[link] <= completed_next[link];
           if (expiry_ready[link])
