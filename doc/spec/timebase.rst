@@ -229,7 +229,10 @@ so the receiver's next request comes from frames at or after J.
 A request is refused when the link's margin under the resulting schedule
 would exceed ``MAX_LEAD``, or when J is not at least two indices ahead of
 the index in playout when the decision is taken. The decision takes effect
-eight cycles after the arrival event of the measured frame.
+eight cycles after the arrival event of the measured frame. When a new
+schedule starts within those cycles, the decision is abandoned and the
+request is decided again on its next arrival, so that all inputs of one
+decision lie on the same side of the start.
 
 Playout and drop
 ----------------

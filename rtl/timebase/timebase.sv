@@ -312,7 +312,10 @@ module timebase (
       pair_lead_ok     <= 1'b0;
       pair_start       <= '0;
     end else begin
-      decision_stage <= {decision_stage[6:0], pick && decision_stage == '0};
+      // a schedule start inside a decision would give it inputs from both
+      // sides of the start, so the decision is dropped and its request is
+      // decided again on its next arrival
+      decision_stage <= start_now ? '0 : {decision_stage[6:0], pick && decision_stage == '0};
 
       if (pick && decision_stage == '0) begin
         decide_link     <= pick_link;
