@@ -1,5 +1,6 @@
 #!/bin/bash
-# timebase with both link receivers: anchoring, joins, drops and re-anchors
+# timebase with both link receivers: anchoring, joins, drops, re-anchors and
+# shared outages
 set -o pipefail
 cd "$(dirname "$0")/../../.."
 here=tests/unit/timebase
@@ -48,6 +49,26 @@ for late in 0 1 10 16; do
     continue
   fi
   echo "B $late samples late: ${summary#tb: }"
+  set -- $summary
+  passed=$((passed + $2))
+  failed=$((failed + $4))
+done
+
+# one outage of both links: 1 back with another skew, 2 back at the old delays
+for run in 1:1300 1:5200 2:3100 2:7000; do
+  IFS=: read -r shared phase <<< "$run"
+  log=$out/shared${shared}_$phase.log
+  timeout 60 "$obj/sim" +shared=$shared +phase=$phase +plant=$plant > "$log" 2>&1
+  status=$?
+  grep -E "FAIL|^period|played again" "$log" | head -12
+  summary=$(grep -E '^tb: [0-9]+ passed, [0-9]+ failed$' "$log")
+  if [ $status -ne 0 ] || [ -z "$summary" ]; then
+    tail -5 "$log"
+    echo "timebase shared outage $shared: simulation did not finish (status $status)"
+    failed=$((failed + 1))
+    continue
+  fi
+  echo "shared outage $shared, bit phase $phase ps: ${summary#tb: }"
   set -- $summary
   passed=$((passed + $2))
   failed=$((failed + $4))

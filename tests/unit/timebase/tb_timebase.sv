@@ -60,18 +60,30 @@ module tb_timebase;
     if (dut.skew_write && dut.skew_measure)
       skew_collisions++;
 
-  // links: delay in whole samples, one shared bit phase
+  // links: delay in whole samples plus an offset in bits, one shared bit
+  // phase; frames of the silent indices are not sent on either link, with
+  // the clocks running
   logic [1:0] eclk = '0;
   logic [1:0] sclk;
   logic [1:0] link_on = '0;
   int         delay [2] = '{4, 4};
+  int         offset [2] = '{0, 0};
   longint     phase = 1700;
+  bit         silent_armed = 1'b0;
+  logic [31:0] silent_first = '0;
+  int         silent_length = 0;
 
   initial begin
     int value;
     if ($value$plusargs("late=%d", value))
       phase = 1000 + (value * 7919) % 8000;
+    if ($value$plusargs("phase=%d", value))
+      phase = value;
   end
+
+  function automatic bit silenced(input logic [31:0] index);
+    return silent_armed && index - silent_first < 32'(silent_length);
+  endfunction
   logic [31:0] corrupt_index [2] = '{32'h0, 32'h0};
   bit         corrupt_armed [2] = '{1'b0, 1'b0};
   logic [4:0] pads [2];
@@ -79,7 +91,7 @@ module tb_timebase;
   logic       divider_rst = 1'b1;
 
   function automatic real pin_time(input int link, input logic [31:0] index);
-    return real'(phase) + real'(longint'(int'(index - FIRST_INDEX)) + delay[link]) * SAMPLE;
+    return real'(phase) + real'(longint'(int'(index - FIRST_INDEX)) + delay[link]) * SAMPLE + offset[link] * BIT;
   endfunction
 
   for (genvar link = 0; link < 2; link++) begin : transmitter
@@ -98,11 +110,15 @@ module tb_timebase;
         longint f;
         int     position;
         logic [4:0] value;
-        f = n / 120 - delay[link];
-        position = int'(n % 120);
+        longint shifted;
+        shifted = n - 120 * delay[link] - offset[link];
+        f = shifted / 120;
+        position = int'(shifted % 120);
         value = '0;
-        if (position == 0) begin
-          sending = link_on[link] && n / 120 >= delay[link];
+        if (shifted < 0) begin
+          sending = 1'b0;
+        end else if (position == 0) begin
+          sending = link_on[link] && !silenced(FIRST_INDEX + 32'(f));
           if (sending && !(corrupt_armed[link] && corrupt_index[link] == FIRST_INDEX + 32'(f)))
             sent_good[link][FIRST_INDEX + 32'(f)] = 1'b1;
         end
@@ -274,8 +290,9 @@ module tb_timebase;
           expected = element_value(link, raw_index, int'(raw_pair));
           if (plant == 1 && link == 1)
             expected = expected ^ 24'h1;
+          // an element whose value is zero tells neither way
           if (value == expected)
-            played[last].data[link] = 1'b1;
+            played[last].data[link] = played[last].data[link] || expected != 0;
           else if (value != 0)
             played[last].bad_data++;
           else if (played[last].data[link])
@@ -370,8 +387,15 @@ module tb_timebase;
   logic [31:0] gap_join = '0;
   real         reference_latency = -1.0;
 
+  logic [31:0] gap_joins [$];
+
   function automatic bit gap_allowed(input logic [31:0] earlier, input logic [31:0] later);
-    return gap_join != 0 && earlier == gap_join - 18 && later == gap_join;
+    if (gap_join != 0 && earlier == gap_join - 18 && later == gap_join)
+      return 1'b1;
+    foreach (gap_joins[i])
+      if (earlier == gap_joins[i] - 18 && later == gap_joins[i])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // the status bits and first index of a schedule, and its latency
@@ -435,6 +459,182 @@ module tb_timebase;
                     what, link, answer, word[6:0], word[23:16], word[14:8], word[24], word[25], word[31:28]));
   endtask
 
+  // one outage of both links over the same indices, clocks running, from a
+  // schedule anchored on both. +shared=1: A comes back 238 cycles and B 121
+  // cycles later than before, so the skew goes from +19 to -98 cycles, B's
+  // request re-anchors for J and A's, with the same J, is refused once the
+  // new schedule plays and re-anchors after its next lock. +shared=2: both
+  // come back at their old delays, B 278 cycles after A, and rejoin at J
+  // with the skew kept and no re-anchor
+  int shared = 0;
+
+  function automatic bit skew_near(input logic [31:0] word, input int expected);
+    return word[31] && $signed(word[15:0]) >= expected - 2 && $signed(word[15:0]) <= expected + 2;
+  endfunction
+
+  task automatic shared_outage();
+    int          count [2];
+    int          sigma, position, polls, off_polls, repeats;
+    logic [31:0] word, reanchors_before;
+    logic [1:0]  epoch;
+    logic [31:0] join_index [2];
+    logic [31:0] second_join;
+    int          seen [logic [31:0]];
+    int          outage_mark;
+
+    delay[1] = delay[0] + (shared == 2 ? 11 : 0);
+    offset[1] = shared == 2 ? 70 : 95;
+    sigma = (120 * (delay[1] - delay[0]) + offset[1] - offset[0]) / 5;
+    $display("shared outage %0d: bit phase %0d ps, B %0d cycles after A", shared, phase, sigma);
+
+    // both links from power-up, anchored on B
+    link_on = 2'b11;
+    wait (requests[0] >= 1 && requests[1] >= 1);
+    wait_samples(80);
+    position = -1;
+    for (int p = 0; p < played.size() && position < 0; p++)
+      if (played[p].status[4:3] == 2'b11)
+        position = p;
+    check(position >= 0, "shared outage: both links never joined");
+    if (position < 0)
+      return;
+    reference_latency = latency(position, 1);
+    check(reference_latency >= 33.5 && reference_latency <= 38.5,
+          $sformatf("shared outage: playout of %h starts %.2f cycles after its frame on B", played[position].index,
+                    reference_latency));
+    read(16'h1201, word);
+    check(skew_near(word, sigma), $sformatf("shared outage: skew %0d known %b before, expected %0d",
+                                            $signed(word[15:0]), word[31], sigma));
+    read(16'h1202, reanchors_before);
+    outage_mark = played.size();
+    epoch = played[outage_mark - 1].status[1:0];
+
+    // the outage; the delays change while both links send nothing
+    count[0] = requests[0];
+    count[1] = requests[1];
+    silent_first = schedule_index + 20;
+    silent_length = shared == 1 ? 35 : 13;
+    silent_armed = 1'b1;
+    if (shared == 1) begin
+      wait ($signed(schedule_index - silent_first) >= 12);
+      delay[0] = delay[0] + 9;
+      offset[0] = offset[0] + 110;
+      delay[1] = delay[1] + 5;
+      offset[1] = offset[1] + 5;
+      sigma = (120 * (delay[1] - delay[0]) + offset[1] - offset[0]) / 5;
+    end
+
+    // SKEW read once a sample until both links have rejoined
+    polls = 0;
+    off_polls = 0;
+    while (polls < 600 && !(requests[0] > count[0] + (shared == 1 ? 1 : 0) && requests[1] > count[1])) begin
+      read(16'h1201, word);
+      polls++;
+      if (shared == 2 && !skew_near(word, sigma)) begin
+        off_polls++;
+        if (off_polls <= 3)
+          $display("shared outage: SKEW %h at index %h", word, schedule_index);
+      end
+      wait_samples(1);
+    end
+    check(requests[0] > count[0] && requests[1] > count[1],
+          $sformatf("shared outage: %0d requests of A and %0d of B after the outage", requests[0] - count[0],
+                    requests[1] - count[1]));
+    repeat (60) begin
+      read(16'h1201, word);
+      polls++;
+      if (shared == 2 && !skew_near(word, sigma))
+        off_polls++;
+      wait_samples(1);
+    end
+    check(off_polls == 0, $sformatf("shared outage: SKEW off %0d in %0d of %0d reads", sigma, off_polls, polls));
+    for (int link = 0; link < 2; link++)
+      join_index[link] = request_history[link].size() > count[link] ? request_history[link][count[link]] + 40 : 0;
+    $display("shared outage: joins at %h and %h", join_index[0], join_index[1]);
+
+    read(16'h1202, word);
+    check(word - reanchors_before == 32'(shared == 1 ? 2 : 0),
+          $sformatf("shared outage: %0d re-anchors, expected %0d", word - reanchors_before, shared == 1 ? 2 : 0));
+    read(16'h1005, word);
+    check(word == 32'(shared == 1 ? 1 : 0), $sformatf("shared outage: %0d refusals of A", word));
+    read(16'h1105, word);
+    check(word == 0, $sformatf("shared outage: %0d refusals of B", word));
+    for (int link = 0; link < 2; link++) begin
+      read(16'h1003 + 16'(link * 256), word);
+      check(word == 1, $sformatf("shared outage: %0d drops of link %0d", word, link));
+    end
+    check(requests[1] == count[1] + 1 && requests[0] == count[0] + (shared == 1 ? 2 : 1),
+          $sformatf("shared outage: %0d requests of A and %0d of B", requests[0] - count[0], requests[1] - count[1]));
+
+    if (shared == 1) begin
+      // B alone on the first new schedule, both on the second
+      second_join = request_history[0].size() > count[0] + 1 ? request_history[0][count[0] + 1] + 40 : 0;
+      gap_joins.push_back(join_index[1]);
+      gap_joins.push_back(second_join);
+      position = find_played(join_index[1], outage_mark);
+      check(position > 0 && played[position].status == {2'b01, 1'b0, 2'(epoch + 1)} &&
+            played[position - 1].index == join_index[1] - 18,
+            $sformatf("shared outage: B's schedule from %h, status %b, after %h", join_index[1],
+                      position > 0 ? played[position].status : 5'b0, position > 0 ? played[position - 1].index : 0));
+      if (position > 0)
+        check(latency(position, 1) - reference_latency <= 1.5 && latency(position, 1) - reference_latency >= -1.5,
+              $sformatf("shared outage: latency %.2f at %h against B, %.2f before", latency(position, 1),
+                        join_index[1], reference_latency));
+      position = find_played(second_join, outage_mark);
+      check(position > 0 && played[position].status == {2'b11, 1'b0, 2'(epoch + 2)} &&
+            played[position - 1].index == second_join - 18,
+            $sformatf("shared outage: A's schedule from %h, status %b, after %h", second_join,
+                      position > 0 ? played[position].status : 5'b0, position > 0 ? played[position - 1].index : 0));
+      if (position > 0) begin
+        check(latency(position, 0) - reference_latency <= 1.5 && latency(position, 0) - reference_latency >= -1.5,
+              $sformatf("shared outage: latency %.2f at %h against A, %.2f before", latency(position, 0),
+                        second_join, reference_latency));
+        $display("shared outage: A joins at %h status %b latency %.2f cycles", second_join,
+                 played[position].status, latency(position, 0));
+      end
+    end else begin
+      // each link dropped and joined again from its own J, on the old schedule
+      for (int link = 0; link < 2; link++) begin
+        int dropped, joined_at;
+        dropped = -1;
+        for (int p = outage_mark; p < played.size() && dropped < 0; p++)
+          if (!played[p].status[4 - link])
+            dropped = p;
+        joined_at = dropped < 0 ? -1 : first_joined(link, dropped);
+        check(joined_at >= 0 && played[joined_at].index == join_index[link],
+              $sformatf("shared outage: link %0d joined again from %h, expected %h", link,
+                        joined_at >= 0 ? played[joined_at].index : 0, join_index[link]));
+      end
+      position = find_played(later_index(join_index[0], join_index[1]), outage_mark);
+      check(position > 0 && played[position].status == {2'b11, 1'b0, epoch},
+            $sformatf("shared outage: status %b at %h", position > 0 ? played[position].status : 5'b0,
+                      later_index(join_index[0], join_index[1])));
+      if (position > 0) begin
+        check(latency(position, 1) - reference_latency <= 1.5 && latency(position, 1) - reference_latency >= -1.5,
+              $sformatf("shared outage: latency %.2f after the rejoin, %.2f before", latency(position, 1),
+                        reference_latency));
+        $display("shared outage: both join at %h status %b latency %.2f cycles", played[position].index,
+                 played[position].status, latency(position, 1));
+      end
+    end
+
+    // no index played twice, and every period as its status says
+    repeats = 0;
+    for (int p = 0; p < played.size(); p++) begin
+      if (seen.exists(played[p].index)) begin
+        repeats++;
+        if (repeats <= 3)
+          $display("shared outage: index %h played again after %h", played[p].index, played[p - 1].index);
+      end
+      seen[played[p].index] = 1;
+    end
+    check(repeats == 0, $sformatf("shared outage: %0d indices played twice", repeats));
+    check_periods(outage_mark, played.size(), "shared outage");
+    read(16'h1201, word);
+    check(skew_near(word, sigma), $sformatf("shared outage: skew %0d known %b after, expected %0d",
+                                            $signed(word[15:0]), word[31], sigma));
+  endtask
+
   int mark;
   logic [31:0] join_a, join_b, stop_index, drop_index;
   real latency_first;
@@ -442,6 +642,7 @@ module tb_timebase;
   initial begin
     void'($value$plusargs("plant=%d", plant));
     void'($value$plusargs("late=%d", late));
+    void'($value$plusargs("shared=%d", shared));
     $display("link B %0d samples late", late);
     delay[1] = delay[0] + late;
 
@@ -452,6 +653,13 @@ module tb_timebase;
     dp_rst <= 1'b0;
     ctl_rst <= 1'b0;
     link_rst <= '0;
+
+    if (shared != 0) begin
+      shared_outage();
+      check(stray_pairs == 0, $sformatf("%0d pairs outside cycles 3 to 18 of a period", stray_pairs));
+      $display("tb: %0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     // cold start with link A alone and no known skew: provisional anchor
     link_on[0] = 1'b1;

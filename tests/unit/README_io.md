@@ -14,7 +14,7 @@ failure, missing tool, build error or time-out. Outputs and logs go to
 |---|---|---|
 | `common` | `async_fifo`, `cdc_toggle_rx`, `cdc_bus`, `cdc_reset_bridge`, `crc16_word` | passes, 544,999 checks at commit 6ab97c8 (547,476 at 202b794) |
 | `linkrx` | `element_link_rx` with the IDDRX2F, DELAYF and CLKDIVF models | passes, 81,301 checks at commit 8ce5a13 |
-| `timebase` | `timebase` and `link_registers` with two `element_link_rx` | passes, 1,100 checks at commit 65332cb |
+| `timebase` | `timebase` and `link_registers` with two `element_link_rx` | passes, 1,600 checks at commit a7faabf (the shared outage runs fail before it, see below) |
 | `outlink` | `beam_output` at 12 and 13 beams with the ODDRX2F and CLKDIVF models | passes, 604 checks at commit 212561b (fails some on earlier framers, see below) |
 | `eth` | `eth_host_port` with the IDDRX1F and ODDRX1F models, and the reset gate of its bus master and registers | passes, 782 checks at commit 6ab97c8 (336 at 202b794) |
 
@@ -213,13 +213,37 @@ does.
 | every schedule | playout of index k starts 33.5 to 38.5 `clk_dp` cycles after the first bit of frame k of the later link (R + M), and within 1.5 cycles of the first schedule's figure |
 | every played period | 16 pairs in cycles 3 to 18, consecutive indices except the stated gap, each link's data all correct when it is joined and its frame was sent good, all zero otherwise |
 
-Not covered: refusals (`MAX_LEAD`, a join index too close), a skew written
-by the host, moves of more than 16 samples, a link domain reset alone, a
-request that would move a pending re-anchor again, two links relocking
-with a changed skew, timed-command outputs, the read window at its edges,
-phase wander between the links and `clk_dp`. Both receivers are driven
-with one bit phase, so after a `clk_dp` reset or a shared outage their
-requests arrive in the same cycle and link A is always decided first.
+Four more runs (`+shared=1` and `+shared=2`, each at two bit phases) take
+both links from power-up, so the cold anchor takes both, and then withhold
+the same indices on both links with the clocks running. The links' delays
+there are set to the bit, so their requests come apart.
+
+| Case | Stimulus | Checks |
+|---|---|---|
+| 1 | B 19 cycles after A; 35 indices withheld, then A 238 cycles and B 121 cycles later than before (skew -98) | B's request re-anchors for its J (status 01001, latency against B); A's request, with the same J, is refused once and A re-anchors after its next lock (status 11010, latency against A); two re-anchors in all, each gap J - 18 to J, no index played twice; skew -98 ± 2 after |
+| 2 | B 278 cycles after A; 13 indices withheld, both back at their old delays | `SKEW` read once a sample from the outage to 60 samples after the last request, every read 278 ± 2 and known; one request, one drop and no refusal per link, no re-anchor; each link joined again from its own J with the old latency and epoch |
+
+Every period of these runs is checked as in the table above, and no index
+may be played twice.
+
+At commit 5e21efc both cases fail in every run. Case 2 passes from
+4017a35 and case 1 from a7faabf, and with the change of a7faabf alone on
+5e21efc case 1 passes and case 2 still fails. Case 1 reports `index
+00000045 played again after 00000045` and `0 refusals of A`, because a decision taken across the start of the pending schedule
+re-anchors it again for the same J, and A is never asked to relock. Case 2
+reports `SKEW 8000009e` (158) in 32 of 84 reads, `2 re-anchors, expected
+0` and a latency of -84.2 to -85.1 cycles after the rejoin, because the
+arrivals of a receiver in `COUNT` were taken. At 5e21efc index 0000002f is
+also played twice in case 2, and with the change of a7faabf alone B is
+refused once there instead. Twelve bit phases from 1,000 to 8,700 ps gave
+the same results.
+
+Not covered: a refusal for `MAX_LEAD`, a skew written by the host, moves
+of more than 16 samples, a link domain reset alone, timed-command outputs,
+the read window at its edges, phase wander between the links and
+`clk_dp`. In the main sequence both receivers are driven with one bit
+phase, so after a `clk_dp` reset or a shared outage their requests arrive
+in the same cycle and link A is always decided first.
 
 ## Beam output link (`outlink`)
 
