@@ -240,16 +240,6 @@ Every missed target, failing test and part not yet built, with its reason.
     window around the restart assumes `FRAME_PHASE` modulo 30 of at least
     5 (the fixed value is 127), which a testbench check shows at every
     jump, not an elaboration check.
-15. **Timebase, three top-level known misses.** In `both_later_refused`
-    and `both_later_refused_13` both links return later after a shared
-    absence and link A's request, decided across the start of the schedule
-    that link B's request anchored at J, re-anchors it again for J: J + 1
-    is not sent, J + 2 leaves with `ALARM`, and link A is never refused. In
-    `both_unsent_skew` `SKEW` is measured from a receiver that has left
-    `LOCKED` while both links are still joined, so the relock after a
-    shared absence at unchanged delays re-anchors the schedule twice.
-    Both are faults of `rtl/timebase/timebase.sv`, and the scenarios stay
-    in `tests/top/known_misses.txt` until it is mended.
 
 ## Layout
 
