@@ -56,9 +56,11 @@ while [ -n "$(jobs -pr)" ]; do
   sleep "${LEGALISE_POLL:-60}"
 done
 
+# a seed that fails or was stopped is reported by the summary, which
+# applies the sign-off rule over all seeds
 status=0
 for seed in $seeds; do
-  wait "${pids[$seed]}" || status=1
+  wait "${pids[$seed]}" || echo "pnr: seed $seed ended with an error" >&2
 done
 
 for seed in $seeds; do

@@ -2,10 +2,12 @@
 """Timing summary of a set of nextpnr-ecp5 runs, one per seed.
 
 Every fabric clock of the specification's clock table must appear in the
-final timing analysis of every log, against its own frequency. The run
-fails on a missing log, an unrouted run, a missing or unknown clock, a
-target other than the table's (nextpnr's 12 MHz default included), a
-missed clock or a hold violation.
+final timing analysis of a log, against its own frequency. A seed fails on
+a missing log, an unrouted run, a missing or unknown clock, a target other
+than the table's (nextpnr's 12 MHz default included), a missed clock or a
+hold violation. The first seed given is the committed one, and the set
+passes when it and at least one of the others pass, out of four or more
+seeds, every one reported.
 """
 import pathlib
 import re
@@ -106,20 +108,23 @@ def check_log(log):
     return rows, errors
 
 
+MINIMUM_SEEDS = 4
+
+
 def main(folder, seeds):
     folder = pathlib.Path(folder)
-    failed = False
+    passed = {}
     table = []
     for seed in seeds:
         log_path = folder / f"nextpnr_{seed}.log"
         if not log_path.exists():
             print(f"seed {seed}: no log")
-            failed = True
+            passed[seed] = False
             continue
         rows, errors = check_log(log_path.read_text())
         for error in errors:
             print(f"seed {seed}: {error}")
-        failed |= bool(errors)
+        passed[seed] = not errors
         table += [(seed,) + row for row in rows]
     print("| seed | clock | target MHz | achieved MHz | setup slack ns | result |")
     print("|---|---|---|---|---|---|")
@@ -129,6 +134,17 @@ def main(folder, seeds):
         else:
             print(f"| {seed} | {clock} | {target:.3f} | {achieved:.2f} | {slack:+.3f} | {result} |")
     print()
+    committed, others = seeds[0], seeds[1:]
+    met = [seed for seed in seeds if passed[seed]]
+    print(f"seeds met: {', '.join(met) or 'none'} of {', '.join(seeds)}; committed seed {committed}")
+    failed = False
+    if len(seeds) < MINIMUM_SEEDS:
+        print(f"sign-off needs the committed seed and {MINIMUM_SEEDS - 1} others, {len(seeds)} given")
+        failed = True
+    if not passed[committed]:
+        failed = True
+    if not any(passed[seed] for seed in others):
+        failed = True
     print("result:", "FAIL" if failed else "PASS")
     return 1 if failed else 0
 

@@ -88,11 +88,46 @@ def test_missing_log_fails(tmp_path, capsys):
     assert "seed 1: no log" in capsys.readouterr().out
 
 
+def write_seeds(folder, good, bad=()):
+    for seed in good:
+        (folder / f"nextpnr_{seed}.log").write_text(make_log(GOOD))
+    missed = dict(GOOD)
+    missed["$glbnet$clk_dp"] = (90.0, 98.31)
+    for seed in bad:
+        (folder / f"nextpnr_{seed}.log").write_text(make_log(missed))
+
+
 def test_folder_of_good_logs_passes(tmp_path, capsys):
-    for seed in ("1", "2"):
-        (tmp_path / f"nextpnr_{seed}.log").write_text(make_log(GOOD))
-    assert pnr_summary.main(tmp_path, ["1", "2"]) == 0
+    write_seeds(tmp_path, ("1", "2", "3", "4"))
+    assert pnr_summary.main(tmp_path, ["1", "2", "3", "4"]) == 0
     assert "result: PASS" in capsys.readouterr().out
+
+
+def test_committed_seed_and_one_other_pass(tmp_path, capsys):
+    write_seeds(tmp_path, ("1", "3"), bad=("2",))
+    assert pnr_summary.main(tmp_path, ["1", "2", "3", "4"]) == 0
+    out = capsys.readouterr().out
+    assert "seed 2: clk_dp reaches 90.00 MHz" in out
+    assert "seed 4: no log" in out
+    assert "seeds met: 1, 3 of 1, 2, 3, 4" in out
+
+
+def test_committed_seed_missing_fails(tmp_path, capsys):
+    write_seeds(tmp_path, ("2", "3", "4"), bad=("1",))
+    assert pnr_summary.main(tmp_path, ["1", "2", "3", "4"]) == 1
+    assert "result: FAIL" in capsys.readouterr().out
+
+
+def test_committed_seed_alone_fails(tmp_path, capsys):
+    write_seeds(tmp_path, ("1",), bad=("2", "3", "4"))
+    assert pnr_summary.main(tmp_path, ["1", "2", "3", "4"]) == 1
+    assert "result: FAIL" in capsys.readouterr().out
+
+
+def test_fewer_than_four_seeds_fail(tmp_path, capsys):
+    write_seeds(tmp_path, ("1", "2", "3"))
+    assert pnr_summary.main(tmp_path, ["1", "2", "3"]) == 1
+    assert "3 given" in capsys.readouterr().out
 
 
 @pytest.mark.parametrize("name", sorted(pnr_summary.CLOCKS))
