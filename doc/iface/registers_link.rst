@@ -195,6 +195,6 @@ Timebase registers
 ``SKEW`` is cleared only by the power-up reset. A write sets both fields
 and takes effect at the next anchoring decision. A measurement by the
 timebase in the same cycle as a write is lost, and the next arrival of
-link B measures again while both links are joined and locked. The skew is
-measured whenever both links are joined and locked, so a written value is
-overwritten then.
+link B measures again while both links are joined and neither receiver
+has lost its marker. The skew is measured whenever that holds, so a
+written value is overwritten then.

@@ -215,10 +215,12 @@ Join
 The timebase tracks the index ``c`` of the last completed slot of each
 link from the pointer. A join request sets ``c`` from k\ :sub:`L` and the
 pointer value sent with it, and from then on every advance of the pointer
-counts while the receiver is in ``LOCKED``. When the receiver leaves
-``LOCKED``, ``c`` holds until its next request, so the slots completed in
-the lock still play, later indices count as missing, and every arrival
-event belongs to one lock. The timebase measures the arrival epoch of a
+counts while the receiver is in ``COUNT`` or ``LOCKED``. When the receiver
+loses its marker and enters ``HUNT``, ``c`` holds until its next request,
+so the slots completed before still play, later indices count as missing,
+and no pointer advance at a new marker position is taken as an arrival. A
+restart message takes the receiver from ``LOCKED`` to ``COUNT`` at the same
+marker position, so ``c`` counts on through it. The timebase measures the arrival epoch of a
 requesting link on the arrival of frame k\ :sub:`L` + 2 and then takes one
 of the decisions in the following sections. The join index is
 J = k\ :sub:`L` + 40. An accepted link is joined for every index from J (or
@@ -336,9 +338,10 @@ ahead of the index in playout, so that link joins after its next lock.
 
 Whenever both links are joined, the skew is measured again at every
 arrival of link B and stored as known. A measurement is stored only while
-both receivers are in ``LOCKED`` and each link has arrived since its last
-join request, so the skew keeps its value while either link is out of
-lock. The skew register keeps its value through every reset but the
+the timebase follows both pointers (neither receiver has entered ``HUNT``
+since its last join request) and each link has arrived since that
+request, so the skew keeps its value while either link has lost its
+marker. The skew register keeps its value through every reset but the
 power-up reset, and the host can write it, with its known flag, from
 installation data. A written value takes effect at the next decision.
 

@@ -73,7 +73,6 @@ module timebase (
   localparam int MAX_LEAD         = 672;
   localparam int READ_WINDOW      = 29;
   localparam int GAP              = 17;
-  localparam logic [1:0] LOCKED   = 2'b11;
 
   localparam logic signed [15:0] TOLERANCE_CYCLES = 16'(ANCHOR_TOLERANCE);
   localparam logic signed [15:0] LEAD_CYCLES      = 16'(MAX_LEAD);
@@ -203,7 +202,7 @@ module timebase (
   logic [15:0] stamp [2];
   logic [15:0] scaled [2];
   logic        both_joined;
-  logic        locked [2];
+  logic        counting [2];
   logic        skew_from_locks;
   logic        decision_busy;
   logic        drop_now [2];
@@ -225,12 +224,24 @@ module timebase (
   assign both_joined     = joined[0] && joined[1] && tracking[0] && tracking[1];
   assign skew_from_locks = !frozen[0] && !frozen[1] && arrival_valid[0] && arrival_valid[1];
 
-  // the state crosses bit by bit, and LOCKED is entered only from COUNT,
-  // one bit away, so LOCKED is never read from a mix of two states
+  // a receiver that has lost its marker passes through HUNT, and its
+  // pointer then advances at the new marker position, so the pointer is
+  // followed only while the state is COUNT or LOCKED (bit 0, one bit, so
+  // it crosses cleanly). The last advance before HUNT can cross in the same
+  // cycle as the state or one cycle later, so bit 0 is held for two cycles
+  logic [1:0] count_hold [2];
+
+  always_ff @(posedge clk)
+    for (int link = 0; link < 2; link++)
+      if (rst)
+        count_hold[link] <= '0;
+      else
+        count_hold[link] <= {count_hold[link][0], link_state[link][0]};
+
   always_comb
     for (int link = 0; link < 2; link++) begin
-      locked[link]         = link_state[link] == LOCKED;
-      advance[link]        = !crossing_rst[link] && tracking[link] && !frozen[link] && locked[link]
+      counting[link]       = link_state[link][0] || count_hold[link] != '0;
+      advance[link]        = !crossing_rst[link] && tracking[link] && !frozen[link] && counting[link]
                              && (slot_count[link] != slot_previous[link]);
       completed_next[link] = completed[link] + 32'd1;
     end
@@ -485,7 +496,7 @@ module timebase (
                                  + 32'($signed(slot_count[link] - join_pointer[link]));
           if (waiting && wait_link == link[0])
             waiting <= 1'b0;
-        end else if (!locked[link]) begin
+        end else if (!counting[link]) begin
           frozen[link] <= 1'b1;
         end else if (advance[link]) begin
           completed[link] <= completed_next[link];
