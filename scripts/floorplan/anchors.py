@@ -128,6 +128,18 @@ if collector_region:
         raise RuntimeError("floorplan: no collector cell")
     print("floorplan: collector region, %d cells" % count)
 
+    # the clk_out reset copy of the output link (copy 0 of out_tree) with
+    # it; free, it sat 65 columns from the framer's enables and the route
+    # alone took 5.2 ns of the 8.14 ns period
+    count = 0
+    for name, cell in ctx.cells:
+        if name.startswith("out_tree.g_copy[0]."):
+            ctx.constrainCellToRegion(name, "collector")
+            count += 1
+    if count == 0:
+        raise RuntimeError("floorplan: no clk_out reset copy")
+    print("floorplan: clk_out reset copy, %d cells" % count)
+
 # link receivers, timebase and the link domains' reset synchronizers and
 # copies by the link pins on the left edge; free, the timebase drifts to the
 # centre of the die and drags the receivers with it, and the reset copies
