@@ -803,6 +803,19 @@ and adapting (``tests/cases/full_convergence.json``).
      - 241a803
      - 105,045 beam frames compared, 596,328 passed, 0 failed, 1,043 s
        (``runs/full_sim``)
+   * - short, 55 scenarios
+     - f71ae10
+     - 1,058,853 checks in all, ``reset_lb`` and ``reset_lb_adapt`` failed
+       one beam frame each (the timebase froze a link at its own restart
+       message, mended in 0b5f40c), 1,213 s in the CI lane on a clean clone
+   * - short, 55 scenarios
+     - 0b5f40c
+     - 1,058,853 passed, 0 failed, no known miss, 1,344 s in the CI lane
+       on a clean clone while six place-and-route runs shared the machine
+   * - full
+     - 0b5f40c
+     - 105,045 beam frames compared, 596,328 passed, 0 failed, 1,280 s
+       (``runs/full_sim``)
 
 .. list-table:: New scenarios on the RTL of 5da2fab, before the mends
    :header-rows: 1

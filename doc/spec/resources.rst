@@ -1,12 +1,12 @@
 Resources
 =========
 
-The whole image was synthesized by ``scripts/synth.sh 12`` and packed into
-the LFE5U-85F with the full pin file by ``scripts/pack.sh 12`` in CI on a
-clean clone of commit 75ef64e, whose RTL is that of commit 241a803. The
+The whole image was synthesized by ``scripts/synth.sh 12`` (without
+wide-LUT muxes) and packed into the LFE5U-85F with the full pin file by
+``scripts/pack.sh 12`` in CI on a clean clone of commit 0b5f40c. The
 packer's counts are the measured use of the image.
 
-.. list-table:: Whole image, 12 beams, RTL of commit 241a803
+.. list-table:: Whole image, 12 beams, commit 0b5f40c
    :header-rows: 1
 
    * - Resource
@@ -15,12 +15,12 @@ packer's counts are the measured use of the image.
      - Share
      - Requirements' table
    * - LUT4 (``TRELLIS_COMB``)
-     - 71,056
+     - 71,197
      - 83,640
-     - 85.0 %
+     - 85.1 %
      - 51,400
    * - flip-flops
-     - 57,974
+     - 57,978
      - 83,640
      - 69.3 %
      -
@@ -55,9 +55,9 @@ The engine with the decision-directed loop, out of context at commit
 block RAMs here, so twelve of them would add about 13,600 LUT4 and 60
 block RAMs, and the image would need about 84,700 LUT4 at 12 beams and
 89,200 at 13, before the adaptation unit's loop update, against the
-device's 83,640. At 85 % router1 takes over two hours a seed (run T
-of ``runs/pnr_grade8``), and at commit 241a803 the placer's strict
-legalisation did not end on any seed tried (run W). The loop therefore needs shared
+device's 83,640. At 85 % router1 takes two to three hours a seed (runs T
+and X of ``runs/pnr_grade8``), and the placer's strict legalisation does
+not end on about one seed in three. The loop therefore needs shared
 logic between engines and smaller units before it can be integrated, and
 the 13-beam total is projected, not measured, for that image.
 

@@ -57,12 +57,12 @@ commit 8c8969c (runs L1 and L2 of `runs/pnr_grade8`).
 ## Status
 
 Figures name the commit and the run record they come from. The last RTL
-change is commit 241a803; the flow, tests and documents changed after it.
+change is commit 0b5f40c; the flow, tests and documents changed after it.
 
 | Requirement | State | Figure and where it comes from |
 |---|---|---|
 | Whole function at full size: 32 elements, 12 beams, both element links, calibration with its tone estimator and gain solve, beam link, Ethernet register bus, snapshot, telemetry, supervision, flash update | built, with the adaptive loop of the previous revision | every unit in `rtl/top/wairoa_top.sv`. The engines and the adaptation unit carry the pilot-reference loop, not the decision-directed loop that the specification now gives (known issue 1); telemetry's element powers, calibration windows and beam records are sent as zero (known issue 5) |
-| Bit-exact model defines every beam frame; RTL matches it at the pins | met for the short scenarios and one full-length run, with the RTL's pilot loop | 52 short scenarios, 1,037,870 checks, 0 failed and no known miss in CI on clean clones of commits 75ef64e and 75a1183 (RTL of 241a803) (`doc/verification.rst`). Among them every clock domain reset alone while beams adapt, clock-stopping link outages, re-anchors up to 16 samples earlier, timed commands naming the next sample in every `clk_dp` arrival phase at the check, the tone windows and their reports during a solve, telemetry record by record, supervision with a PLL lock loss, the snapshot read-out with seeds committed from it, and a flash update with its reboot pulse; full-length convergence scenario (200 pilot symbols, 32 elements, 12 beams), 105,045 frames compared, 596,328 checks, 0 failed at 241a803 (`runs/full_sim/README.md`) |
+| Bit-exact model defines every beam frame; RTL matches it at the pins | met for the short scenarios and one full-length run, with the RTL's pilot loop | 55 short scenarios, 1,058,853 checks, 0 failed and no known miss in CI on a clean clone of commit 0b5f40c (`doc/verification.rst`). Among them every clock domain reset alone while beams adapt, clock-stopping link outages, re-anchors up to 16 samples earlier, both links back from one outage at new delays and at unchanged delays, timed commands naming the next sample in every `clk_dp` arrival phase at the check, the tone windows and their reports during a solve, telemetry record by record, supervision with a PLL lock loss, the snapshot read-out with seeds committed from it, and a flash update with its reboot pulse; full-length convergence scenario (200 pilot symbols, 32 elements, 12 beams), 105,045 frames compared, 596,328 checks, 0 failed at 0b5f40c (`runs/full_sim/README.md`) |
 | Latency from the later element link's pins to the beam pins at most 2 µs and constant | met in simulation | first bit to first bit 1,451 to 1,457 ns against the specification's 1,464.84 ± 40.7 ns in every scenario, so the last bit leaves about 1.70 µs after the first (`runs/bringup/README.md`); identical after resets of each domain, a relock with another skew and a re-anchor (`tests/unit/relock`, `tests/unit/rephase`, `reset_*` scenarios) |
 | One link drops: other link and all beams continue, dropped link zeroed, weights held; rejoin within 10 ms, links up to 16 samples apart | met in simulation | `crc_drop`, `skew_16_errors`, `late_b_0` to `late_b_16`, `rejoin_adapt`, and `outage_adapt` and `outage_a_adapt` (either link's forwarded clock stopped while beams adapt) bit-exact; rejoin 11.9 to 13.3 µs after the frames return (`tests/unit/relock`) |
 | Convergence: every beam within 1.5 dB of the optimum SINR after 200 pilot symbols | **met by the bit-exact model, not by the RTL** | decision-directed loop in the model: 144 of 144 verdict beams (worst 0.84 dB) and 144 of 144 beams of three held-out geometries (worst 1.11 dB) at commit 33073fa, floating-point copy within 0.081 dB (`runs/convergence/README.md`). The RTL's pilot loop gave 0 of 144 (`runs/convergence/attempts.md`) |
@@ -136,8 +136,8 @@ Every missed target, failing test and part not yet built, with its reason.
    The last sign-off is
    run R at 8f33238 (`runs/pnr_grade8/README.md`).
 4. **Resource use above the requirements' estimates.** The image packs at
-   71,056 LUT4 (85.0 %), 57,974 flip-flops, 105 block RAMs and 112
-   multipliers at commit 241a803 against the requirements' 51,400 LUTs.
+   71,197 LUT4 (85.1 %), 57,978 flip-flops, 105 block RAMs and 112
+   multipliers at commit 0b5f40c against the requirements' 51,400 LUTs.
    The adaptation unit takes 7,866 LUT cells against 2,500 (its cause is
    recorded in its section), calibration with the tone estimator 4,251
    against 3,000 (the bit-serial solve's wide operands), control,

@@ -18,6 +18,31 @@ scripts/run_top_tests.sh full
 Run at commit 06b6fcd with no uncommitted change under `rtl/`, `tb/` or
 `model/`, on one core while the machine carried other work.
 
+## Rerun at 0b5f40c
+
+The same command on a worktree of commit 0b5f40c, whose RTL adds the
+timebase mends for both links back from one outage to that of 241a803. The
+run shared the machine with up to twelve place-and-route runs.
+
+```
+case .../full_convergence: 126500 and 126500 link frames, 105045 expected beam frames, 1046 host transactions, timeout 31086089 ns
+beam link: 126298 frames received, 21253 before the first expected index, 0 after the last
+beam link: latency 1453662.1 to 1453663.0 ps, 0 frames with PROVISIONAL not timed
+flash: 1 selects, 0 erases, 0 programs, 0 reads, 0 busy status bytes, 0 cut frames, 0 reboot pulses
+  beam frame compare         105045   passed 0        failed
+  beam frame CRC             126298   passed 0        failed
+  latency                    105045   passed 0        failed
+  frame spacing              126297   passed 0        failed
+  frame lane                 126298   passed 0        failed
+  expected frames received   1        passed 0        failed
+  ethernet                   5243     passed 0        failed
+  host transactions          2098     passed 0        failed
+  no unknown outputs         1        passed 0        failed
+  flash                      2        passed 0        failed
+596328 passed, 0 failed
+scenarios: 1 run, 0 failed; known misses: 0 still failing, 0 now passing; 1280 s
+```
+
 ## Rerun at 241a803
 
 The same command in the main checkout at commit 241a803, which adds the
