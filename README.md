@@ -157,7 +157,11 @@ Every missed target, failing test and part not yet built, with its reason.
    tag's good bit and the slot count's Gray conversion); a
    retrain started by a burst of bad frames can find a narrowed window;
    after a sweep cut by a reset, `DELAY_STATE` shows the previous sweep's
-   tap until the next sweep ends.
+   tap until the next sweep ends. The lock generation starts again at 1
+   after a reset of the link's own domain, so the first lock after it can
+   take a restart message sent for the lock before the reset and go back
+   to `COUNT`; the link then joins from that restart (`reset_lb` shows it,
+   and the model follows it) rather than from its first request.
 8. **I/O timing on assumed figures:** RGMII receive closes only with the
    PHY's receive clock delay off (a board strap or management setting) and
    on an assumed 2.0 ns receive clock insertion, which nextpnr does not
@@ -184,6 +188,8 @@ Every missed target, failing test and part not yet built, with its reason.
     leaves open whether `TONE_STATUS` `BUSY` holds until the solve's apply
     has taken effect (the RTL clears it at the apply's answer) and whether
     `GAIN_APPLY` reads back the solve's own apply, and neither is checked;
+    a receiver that loses its marker during the cold wait ends its own
+    wait only with its next join request, which no case reaches;
     no simulation reaches a lost commit
     at the hold view's load, whose bound (section Clock-domain crossings,
     Hold state load) is derived only; telemetry's `EPOCH`, arrival
