@@ -66,7 +66,7 @@ change is commit 0b5f40c; the flow, tests and documents changed after it.
 | Latency from the later element link's pins to the beam pins at most 2 µs and constant | met in simulation | first bit to first bit 1,451 to 1,457 ns against the specification's 1,464.84 ± 40.7 ns in every scenario, so the last bit leaves about 1.70 µs after the first (`runs/bringup/README.md`); identical after resets of each domain, a relock with another skew and a re-anchor (`tests/unit/relock`, `tests/unit/rephase`, `reset_*` scenarios) |
 | One link drops: other link and all beams continue, dropped link zeroed, weights held; rejoin within 10 ms, links up to 16 samples apart | met in simulation | `crc_drop`, `skew_16_errors`, `late_b_0` to `late_b_16`, `rejoin_adapt`, and `outage_adapt` and `outage_a_adapt` (either link's forwarded clock stopped while beams adapt) bit-exact; rejoin 11.9 to 13.3 µs after the frames return (`tests/unit/relock`) |
 | Convergence: every beam within 1.5 dB of the optimum SINR after 200 pilot symbols | **met by the bit-exact model, not by the RTL** | decision-directed loop in the model: 144 of 144 verdict beams (worst 0.84 dB) and 144 of 144 beams of three held-out geometries (worst 1.11 dB) at commit 33073fa, floating-point copy within 0.081 dB (`runs/convergence/README.md`). The RTL's pilot loop gave 0 of 144 (`runs/convergence/attempts.md`) |
-| Each unit alone about a third faster than its clock on grade 8 (131 MHz for `clk_dp` units) | met | beam engine 147.7 to 163.0 MHz (2705da4); adaptation unit 223.2 and 205.0 MHz `clk_dp`, 136.6 and 135.3 MHz `clk_ctl` (0cc95df); calibration with the tone estimator 133.2 to 143.5 MHz `clk_dp`, 135.9 to 153.8 MHz `clk_ctl` (5f30e22), and 142.6 and 133.7 MHz on seed 1 after the tone report fix (c8c6dd9); telemetry sampler 174.3 and 161.3 MHz (07132cc); link receiver 203.2 to 209.2 MHz (a217356); output link 207.7 and 222.1 MHz `clk_dp`, 170.0 and 189.4 MHz `clk_out` at 12 and 13 beams (241a803); Ethernet port 171.0 to 181.3 MHz (6ab97c8); snapshot buffer 184.0 to 198.7 MHz `clk_eth` (figures in each unit's section of the specification) |
+| Each unit alone about a third faster than its clock on grade 8 (131 MHz for `clk_dp` units) | met | beam engine 147.7 to 163.0 MHz (2705da4); adaptation unit 223.2 and 205.0 MHz `clk_dp`, 136.6 and 135.3 MHz `clk_ctl` (0cc95df); calibration with the tone estimator 133.2 to 143.5 MHz `clk_dp`, 135.9 to 153.8 MHz `clk_ctl` (5f30e22), and 142.6 and 133.7 MHz on seed 1 after the tone report fix (c8c6dd9); telemetry sampler 174.3 and 161.3 MHz (07132cc); link receiver 203.2 to 209.2 MHz (a217356); timebase 138.5 to 140.9 MHz on seeds 1 to 3 (0b5f40c, `scripts/ooc/timebase_ooc.sh`); output link 207.7 and 222.1 MHz `clk_dp`, 170.0 and 189.4 MHz `clk_out` at 12 and 13 beams (241a803); Ethernet port 171.0 to 181.3 MHz (6ab97c8); snapshot buffer 184.0 to 198.7 MHz `clk_eth` (figures in each unit's section of the specification) |
 | Every clock met on grade 8 with real I/O | **not met at the last RTL commit** | at 241a803 no seed has been placed: every seed of run W, with the committed floorplan, with each region left out and with no region, stalled in the static placer's strict legalisation and was stopped; the netlist of b844d59 legalised beside it in under five minutes. Run T (RTL of b844d59, 85.2 % of the LUTs) routed all four seeds with no hold violation but missed `clk_out` on every seed and `clk_la` on three, on the two paths that 241a803 removes; run V (a217356, framer held with the collector) placed one seed of four, and that seed meets every clock with no hold violation (`clk_la` 157.95, `clk_out` 151.79, `clk_dp` 103.91 MHz); last sign-off run R at 8f33238 (`runs/pnr_grade8/README.md`); known issue 3 |
 | I/O timing | closed on assumed figures | specification section I/O timing: RGMII receive closes with the PHY's receive clock delay off on an assumed 2.0 ns receive clock insertion (margins 1.045 and 0.753 ns on grade 8); the element link inputs close by the trained input delay on an assumed 25 ps tap and an eye of 16 taps or more; both are to be measured at board bring-up (known issue 8) |
 | Grade 7 closure, 13-beam release | not started | the RTL takes `NUM_BEAMS` 13, and lint, synthesis and two short scenarios run at 13 beams; the link receiver alone reaches 171.7 to 188.6 MHz on grade 7 (a217356) |
