@@ -86,6 +86,8 @@ from RTL changes of other units between the two commits.
 | U | 5bd9eed (RTL of b844d59) | as T, clk_out side of the output link held with the collector | router1 | 1, 2, 3, 4 | seed 3 routed: `clk_out` met (133.48 MHz), `clk_la` missed (115.09 MHz); seeds 1 and 2 still routing and seed 4 still legalising when stopped; see Run U |
 | V | a217356 | as U | router1 | 1, 2, 3, 4 | seeds 1, 2 and 4 still in strict legalisation after 35 minutes and stopped; seed 3 routed in 205 minutes and meets every clock with no hold violation; see Run V |
 | W | 241a803 | as T (framer free again) | router1 | 1, 2, 3, 4 | no seed left strict legalisation in 105 minutes; stopped. The same netlist with one region left out at a time (seed 1) and with no region at all (seeds 1 to 4) did not legalise either; see Run W |
+| X | 241a803, synthesized with `-nowidelut` | as W | router1 | 1, 2, 3, 4 | seeds 1 to 3 legalised in 2 to 4 minutes and routed, each missing one clock by 0.10 to 0.32 ns; seed 4 stopped in strict legalisation; see Run X |
+| Y | f71ae10 | as W | router1 | 1 to 6 | stopped during routing when CI found the `reset_lb` miss; see Run Y |
 
 Run B is `scripts/pnr.sh 12 8 1 2 3`. Runs E to M add
 `--pre-place scripts/floorplan/anchors.py` (its committed form is the plan
@@ -738,6 +740,54 @@ because nextpnr prints nothing inside the step.
 
 No seed of runs V and W meets the sign-off rule, so grade 8 is not signed
 off at 241a803.
+
+## Run X: no wide-LUT muxes
+
+The netlist of 241a803 was synthesized again with `synth_ecp5 -nowidelut`
+and placed with the floorplan of run W (`scripts/pnr.sh` with `PNR_JSON`).
+The mapping has no PFUMX or L6MUX21 cell (3,444 and 30 before) and packs at
+71,212 LUT4 against 71,056. Seeds 1, 2 and 3 left strict legalisation in 2
+to 4 minutes, where every seed of run W had stood in it for over 100
+minutes; seed 4 stood in it for 30 minutes and was stopped by the flow's
+limit. The wide-LUT clusters need two LUTs of one slice, or two slices, and
+the legaliser cannot rip up a placed cluster to make room, which fits the
+stalls, but the stalled cell was still not identified. Commit b51f41d made
+the option the flow's own.
+
+The three legalised seeds routed in 7,071 to 10,673 s of router1, with no
+hold violation, and each missed one clock:
+
+| Seed | `clk_dp` | `clk_ctl` | `clk_out` | `clk_la` | `clk_lb` | `clk_eth` | RGMII receive | Hold violations |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 103.11 (+0.47) | 78.59 | **120.18 (-0.18)** | 159.13 | 190.40 | 138.58 (+0.78) | 174.25 | 0 |
+| 2 | 101.70 (+0.34) | 77.97 | **121.42 (-0.10)** | 155.38 | 181.88 | 145.03 (+1.11) | 148.13 | 0 |
+| 3 | **95.32 (-0.32)** | 79.41 | 126.09 (+0.21) | 162.15 | 188.68 | 138.33 (+0.77) | 159.62 | 0 |
+| 4 | stopped in strict legalisation | | | | | | | |
+
+Both `clk_out` misses start at the output link's reset copy (copy 0 of
+`out_tree`), which the placer left at columns 41 to 47, 65 columns from
+the framer's enable logic that it drives:
+
+    clk-to-q  0.40  0.40 Source out_tree.g_copy[0].copy_TRELLIS_FF_Q.Q
+    routing   5.30  5.69 Net out_copy[0] (47,80) -> (111,25)
+    setup     0.00  8.32 Source output_link.core.framer.rephase_count_TRELLIS_FF_Q.CE
+
+The `clk_dp` miss of seed 3 is the path of run V's worst `clk_dp` path,
+from the timebase's index register through link B's tag compare to its
+deliver register, 3.06 ns of it the route from the index register between
+the two receivers to the compare by link B's tag table:
+
+    routing   3.06  3.45 Net schedule_index[10] (22,36) -> (7,66)
+    routing   0.95 10.19 Net link_b.tags.0.8_DO_1[3] (10,66) -> (10,60)
+
+## Run Y: the timebase mends, stopped
+
+`make pnr SEEDS="1 2 3 4 5 6"` ran on a worktree of f71ae10, the first
+commit with the timebase mends of `both_later_refused` and
+`both_unsent_skew`. Seeds 2 to 5 legalised and were routing, seeds 1 and 6
+had stood in strict legalisation for 12 and 14 minutes, when the run was
+stopped because CI on a clean clone of f71ae10 failed `reset_lb` and
+`reset_lb_adapt`; commit 0b5f40c mended the cause.
 
 ## What follows
 
