@@ -731,13 +731,18 @@ path of that pair, and its delay is the sum of the delays of its path
 elements. Paths through a block RAM do not appear there and rely on the
 minimum age in the tables above.
 
-No place-and-route run of the whole image is recorded under ``runs/``, so
-no routed figure is yet measured for any row. The only figures come from
-the host port placed alone out of context on grade 8, seed 1
-(``scripts/ooc/eth_ooc.sh``), without a run record: 1.12 ns from
-``clk_ctl`` to ``clk_eth``, 1.16 ns from ``clk_eth`` to ``clk_ctl``,
-1.17 ns from ``clk_eth`` to ``clk_rx`` and 0.94 ns from ``clk_rx`` to
-``clk_eth``.
+``scripts/crossing_delays.py`` reads the reports of a place-and-route run
+and holds each pair against this bound. On the six routed seeds of run Z
+in ``runs/pnr_grade8`` (grade 8, commit 1fac388 with the RTL of 0b5f40c)
+every pair is below its bound. The longest are 6.32 ns from ``clk_dp`` to
+``clk_ctl``, 5.10 ns from ``clk_ctl`` to ``clk_dp``, 3.54 ns from
+``clk_ctl`` to ``clk_eth``, 3.46 ns from ``clk_ctl`` to ``clk_lb``,
+3.17 ns from ``clk_dp`` to ``clk_la`` and 3.13 ns from ``clk_la`` to
+``clk_dp``; every other pair is under 3.4 ns. The report's paths from
+``<async>`` start at the board reset pin and end at the asynchronous
+assertion of the reset synchronizers or at the reset of the output link's
+clock divider, which have no bound here, and its paths to ``<async>`` end
+at output pins.
 
 Timing exceptions within one clock
 ----------------------------------

@@ -21,6 +21,16 @@ left alone and that the run and its summary fail. With the limit set above
 the test's own time-out the test fails, as it should on a flow that lets a
 stall run on.
 
+`test_crossing_delays.py` runs `scripts/crossing_delays.py` on reports
+built in the test, shaped as nextpnr's `--report` of run Z: once within
+the bounds, once with a longer path on a second seed (kept as the longest),
+and once with each fault: a pair at or over the receiving period, a missing
+report, a report without `critical_paths`, no path between two clocks, a
+clock not in the table, an `<async>` path from a flop rather than the reset
+pin and a path to `<async>` that ends on no pin. With the bound check taken
+out the over-bound test failed, and with the reset-pin check taken out the
+`<async>` test failed, as they should.
+
 The tests run in the model stage of CI:
 
     python3 -m pytest -q tests/flow
