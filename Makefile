@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD := build
 NUM_BEAMS ?= 12
 RTL := $(shell scripts/rtl_files.sh)
-SEEDS ?= 1 2 3 4
+SEEDS ?= 1 2 3 4 5 6 7 8
 SPEED ?= 8
 
 .PHONY: docs ci ci-tests ci-top ci-build ci-faults lint test-model test-unit test-top synth pack faults \

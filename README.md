@@ -44,7 +44,7 @@ The full-size work runs outside CI from a clean checkout:
 
 which adds the Murphi protocol models (`make model`), the convergence
 record (`make convergence`), the full-length top-level run (`make full-sim`),
-place and route on four seeds (`make pnr`), the golden and update flash
+place and route on eight seeds side by side (`make pnr`), the golden and update flash
 images with their boot addresses (`make images`), the flash unit's long
 cases (`make test-unit-long`) and the engine's equivalence check against
 an earlier revision (`make engine-equivalence`).
@@ -67,7 +67,7 @@ change is commit 0b5f40c; the flow, tests and documents changed after it.
 | One link drops: other link and all beams continue, dropped link zeroed, weights held; rejoin within 10 ms, links up to 16 samples apart | met in simulation | `crc_drop`, `skew_16_errors`, `late_b_0` to `late_b_16`, `rejoin_adapt`, and `outage_adapt` and `outage_a_adapt` (either link's forwarded clock stopped while beams adapt) bit-exact; rejoin 11.9 to 13.3 µs after the frames return (`tests/unit/relock`) |
 | Convergence: every beam within 1.5 dB of the optimum SINR after 200 pilot symbols | **met by the bit-exact model, not by the RTL** | decision-directed loop in the model: 144 of 144 verdict beams (worst 0.84 dB) and 144 of 144 beams of three held-out geometries (worst 1.11 dB) at commit 33073fa, floating-point copy within 0.081 dB (`runs/convergence/README.md`). The RTL's pilot loop gave 0 of 144 (`runs/convergence/attempts.md`) |
 | Each unit alone about a third faster than its clock on grade 8 (131 MHz for `clk_dp` units) | met | beam engine 147.7 to 163.0 MHz (2705da4); adaptation unit 223.2 and 205.0 MHz `clk_dp`, 136.6 and 135.3 MHz `clk_ctl` (0cc95df); calibration with the tone estimator 133.2 to 143.5 MHz `clk_dp`, 135.9 to 153.8 MHz `clk_ctl` (5f30e22), and 142.6 and 133.7 MHz on seed 1 after the tone report fix (c8c6dd9); telemetry sampler 174.3 and 161.3 MHz (07132cc); link receiver 203.2 to 209.2 MHz (a217356); timebase 138.5 to 140.9 MHz on seeds 1 to 3 (0b5f40c, `scripts/ooc/timebase_ooc.sh`); output link 207.7 and 222.1 MHz `clk_dp`, 170.0 and 189.4 MHz `clk_out` at 12 and 13 beams (241a803); Ethernet port 171.0 to 181.3 MHz (6ab97c8); snapshot buffer 184.0 to 198.7 MHz `clk_eth` (figures in each unit's section of the specification) |
-| Every clock met on grade 8 with real I/O | **not met at the last RTL commit** | at 241a803 no seed has been placed: every seed of run W, with the committed floorplan, with each region left out and with no region, stalled in the static placer's strict legalisation and was stopped; the netlist of b844d59 legalised beside it in under five minutes. Run T (RTL of b844d59, 85.2 % of the LUTs) routed all four seeds with no hold violation but missed `clk_out` on every seed and `clk_la` on three, on the two paths that 241a803 removes; run V (a217356, framer held with the collector) placed one seed of four, and that seed meets every clock with no hold violation (`clk_la` 157.95, `clk_out` 151.79, `clk_dp` 103.91 MHz); last sign-off run R at 8f33238 (`runs/pnr_grade8/README.md`); known issue 3 |
+| Every clock met on grade 8 with real I/O | met for the fabric clocks at the last RTL commit; the I/O cells on assumed figures (next row) | run Z at ae92be5 (RTL of 0b5f40c, floorplan of 1fac388, `make pnr` on seeds 1 to 8): seeds 1, 2, 3, 5, 6 and 7 meet every clock with no hold violation and `scripts/pnr_summary.py` prints `result: PASS`; seed 1 `clk_dp` 106.30, `clk_ctl` 75.41, `clk_out` 146.76, `clk_la` 147.28, `clk_lb` 170.62, `clk_eth` 145.12, RGMII receive 157.65 MHz; smallest slack +0.009 ns (`clk_dp`, seed 5); seeds 4 and 8 stalled in the placer's strict legalisation and were stopped (known issue 3); routed delays between clocks all below their bounds, longest 6.32 ns `clk_dp` to `clk_ctl` (`scripts/crossing_delays.py`); nextpnr does not time the I/O cells (`runs/pnr_grade8/README.md`) |
 | I/O timing | closed on assumed figures | specification section I/O timing: RGMII receive closes with the PHY's receive clock delay off on an assumed 2.0 ns receive clock insertion (margins 1.045 and 0.753 ns on grade 8); the element link inputs close by the trained input delay on an assumed 25 ps tap and an eye of 16 taps or more; both are to be measured at board bring-up (known issue 8) |
 | Grade 7 closure, 13-beam release | not started | the RTL takes `NUM_BEAMS` 13, and lint, synthesis and two short scenarios run at 13 beams; the link receiver alone reaches 171.7 to 188.6 MHz on grade 7 (a217356) |
 | Every port has its pin and I/O standard | met | 65 pins in `constraints/wairoa.lpf` from `scripts/pins/pinplan.py`, checked by `pinplan.py --check` and by packing without `--lpf-allow-unconstrained` |
@@ -112,29 +112,19 @@ Every missed target, failing test and part not yet built, with its reason.
    stage that the plan gave, because the accelerated restart lost up to
    2.5 dB in the outage runs (design review A5). Record:
    `runs/convergence/README.md`.
-3. **Grade 8 not met at the last RTL commit.** At 241a803 (85.0 % of
-   the LUTs, 69.3 % of the flip-flops) no seed has left the static
-   placer's strict legalisation (run W): four seeds with the committed
-   floorplan stood in it for 105 minutes, and seed 1 with each region left
-   out and seeds 1 to 4 with no region for 10 to 35 minutes, before they
-   were stopped. The netlist of b844d59 legalised beside them in under five
-   minutes, and so did three netlists between the two, so the stall
-   follows the whole netlist at this fill rather than one region or one
-   change; the legaliser rarely rips up a placed cell after its first pass,
-   so a cell without a free legal site searches without end (read from
-   the placer's source; the cell was not identified). `scripts/pnr.sh` now
-   stops such a seed after 40 minutes and fails it. Before that, run T
-   (RTL of b844d59) routed all four seeds with no hold violation, router1
-   taking 126 to 145 minutes a seed; every seed missed `clk_out` (-0.78 to
-   -1.38 ns) on framer event logic pulled towards the `OUT_ERRORS`
-   counters' `clk_ctl` reader, and seeds 2 to 4 missed `clk_la` (-0.01 to
-   -0.71 ns) on the link receiver's seven-level word alignment. Commit
-   241a803 registers the counted events and a217356 cuts the alignment to
-   three levels. Seed 3 of run V (a217356, framer held with the collector)
-   routed in 205 minutes and meets every clock with no hold violation,
-   `clk_la` at 157.95 MHz, but it is one seed of four at an earlier RTL.
-   The last sign-off is
-   run R at 8f33238 (`runs/pnr_grade8/README.md`).
+3. **Grade 8: thin `clk_dp` margin and placement stalls.** Run Z signs
+   off grade 8 at 0b5f40c, but `clk_dp` is left with +0.009 ns on seed 5
+   and +0.17 ns on seed 6. On seeds 1, 2 and 5 its worst path runs from
+   the timebase's index register through a link's tag-table read and the
+   27-bit tag compare to the deliver register in one cycle, with 2.4 to
+   2.6 ns of route between the timebase and the tag table; the read and
+   the compare are not yet split over two cycles. Two seeds of eight (4
+   and 8) stood in the static placer's strict legalisation and were
+   stopped by the flow after 40 minutes, as one of four did in run X: the
+   legaliser rarely rips up a placed cell after its first pass, so a cell
+   without a free legal site at 85.1 % of the LUTs searches without end
+   (read from the placer's source; the cell was not identified). Router1
+   takes 75 to 118 minutes a seed.
 4. **Resource use above the requirements' estimates.** The image packs at
    71,197 LUT4 (85.1 %), 57,978 flip-flops, 105 block RAMs and 112
    multipliers at commit 0b5f40c against the requirements' 51,400 LUTs.

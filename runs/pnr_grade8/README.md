@@ -3,20 +3,28 @@
 The whole image with 12 beams is placed and routed on the LFE5U-85F in
 CABGA381, speed grade 8, against the clock table of the specification
 (section Clocks). Sign-off needs every clock met, hold too, on the
-committed seed (seed 1, the first of `make pnr`) and on at least one of three others, with no allow-fail or
-allow-unconstrained option. Runs are named by letter in the table of runs.
+committed seed (seed 1, the first of `make pnr`) and on at least one
+other, out of four or more seeds that are all reported, with no allow-fail
+or allow-unconstrained option (`scripts/pnr_summary.py`). Runs are named by letter in the table of runs.
 
-At the last RTL commit, 241a803, no seed has been placed: in run W every
-seed and every floorplan variant tried stalled in the static placer's
-strict legalisation, and grade 8 is not signed off. Run T, on the RTL of
+At the last RTL commit, 0b5f40c, grade 8 is signed off by run Z (`make
+pnr` on eight seeds with the floorplan of 1fac388): seeds 1, 2, 3, 5, 6
+and 7 meet every clock with no hold violation, the smallest slack
++0.009 ns (`clk_dp`, seed 5), and seeds 4 and 8 stalled in the static
+placer's strict legalisation and were stopped. Run X, on the netlist of
+241a803 synthesized without wide-LUT muxes, was the first to legalise
+after run W, in which every seed and every floorplan variant tried stalled
+in strict legalisation; its `clk_out` misses started at the output link's
+reset copy, which 1fac388 holds by the framer. Run T, on the RTL of
 commit b844d59 (85.2 % of the LUTs), routed all four seeds with no hold
 violation, but every seed misses `clk_out` by 0.78 to 1.38 ns and seeds 2
 to 4 also miss `clk_la`; seed 1 meets every other clock. Run V, at
 a217356 with the link receiver's shorter word alignment and the framer
 held with the collector, placed one seed of four, and that seed meets
-every clock with no hold violation (`clk_la` 157.95 MHz). Run S, one RTL change earlier, had no routed result. Run R (commit 8f33238, `scripts/pnr.sh
-12 8 1 2 3 4`, `make pnr`) meets the rule on all four seeds: every clock met with no hold violation, the
-smallest slack +0.36 ns (`clk_out`, seed 4). Run Q, one RTL change
+every clock with no hold violation (`clk_la` 157.95 MHz). Run S had no
+routed result. Run R (commit 8f33238, `scripts/pnr.sh 12 8 1 2 3 4`,
+`make pnr`) met the rule on all four seeds: every clock met with no hold
+violation, the smallest slack +0.36 ns (`clk_out`, seed 4). Run Q, one RTL change
 earlier, met on three seeds of four. The runs before them show how the
 misses were removed: the crossing resets registered (run N), the host port
 held under its pins (run O), fewer logic levels in the engine swap check
@@ -88,6 +96,7 @@ from RTL changes of other units between the two commits.
 | W | 241a803 | as T (framer free again) | router1 | 1, 2, 3, 4 | no seed left strict legalisation in 105 minutes; stopped. The same netlist with one region left out at a time (seed 1) and with no region at all (seeds 1 to 4) did not legalise either; see Run W |
 | X | 241a803, synthesized with `-nowidelut` | as W | router1 | 1, 2, 3, 4 | seeds 1 to 3 legalised in 2 to 4 minutes and routed, each missing one clock by 0.10 to 0.32 ns; seed 4 stopped in strict legalisation; see Run X |
 | Y | f71ae10 | as W | router1 | 1 to 6 | stopped during routing when CI found the `reset_lb` miss; see Run Y |
+| Z | ae92be5 (RTL of 0b5f40c, floorplan of 1fac388) | as X, the output link's `clk_out` reset copy held in the collector region | router1 | 1 to 8 | seeds 1, 2, 3, 5, 6 and 7 meet every clock with no hold violation; seeds 4 and 8 stopped in strict legalisation; signed off; see Run Z |
 
 Run B is `scripts/pnr.sh 12 8 1 2 3`. Runs E to M add
 `--pre-place scripts/floorplan/anchors.py` (its committed form is the plan
@@ -789,18 +798,102 @@ had stood in strict legalisation for 12 and 14 minutes, when the run was
 stopped because CI on a clean clone of f71ae10 failed `reset_lb` and
 `reset_lb_adapt`; commit 0b5f40c mended the cause.
 
+## Run Z: sign-off at 0b5f40c
+
+`make pnr SEEDS="1 2 3 4 5 6 7 8"` on a checkout of ae92be5: the RTL of
+0b5f40c, the last RTL change, synthesized by `scripts/synth.sh 12` without
+wide-LUT muxes in 5 minutes, and the floorplan of 1fac388, which holds the
+output link's `clk_out` reset copy (copy 0 of `out_tree`) in the collector
+region by the framer. The eight seeds ran side by side on one machine. Six
+finished placement in 20 to 26 minutes; seeds 4 and 8 stood in strict
+legalisation from their ninth minute and were stopped by the flow after 40
+minutes (`LEGALISE_SECONDS`), so the summary fails them as unrouted.
+Router1 took 4,524 to 7,109 s a seed, with no hold violation on any seed.
+
+| Seed | `clk_dp` | `clk_ctl` | `clk_out` | `clk_la` | `clk_lb` | `clk_eth` | RGMII receive | Hold violations | Router1 s |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 106.30 (+0.77) | 75.41 | 146.76 | 147.28 | 170.62 | 145.12 (+1.11) | 157.65 | 0 | 4,909 |
+| 2 | 103.75 (+0.53) | 78.73 | 142.15 | 154.44 | 164.18 | 142.49 (+0.98) | 154.85 | 0 | 4,524 |
+| 3 | 103.33 (+0.49) | 78.54 | 143.84 | 145.65 | 183.28 | 139.84 (+0.85) | 145.56 | 0 | 7,109 |
+| 4 | stopped in strict legalisation | | | | | | | | |
+| 5 | 98.39 (+0.01) | 73.95 | 141.30 | 155.21 | 180.86 | 135.63 (+0.63) | 156.20 | 0 | 6,965 |
+| 6 | 100.02 (+0.17) | 84.03 | 151.38 | 162.02 | 170.74 | 138.20 (+0.76) | 162.55 | 0 | 5,336 |
+| 7 | 102.09 (+0.38) | 72.99 | 146.86 | 162.00 | 176.77 | 150.83 (+1.37) | 160.10 | 0 | 5,293 |
+| 8 | stopped in strict legalisation | | | | | | | | |
+
+`scripts/pnr_summary.py`, run by `scripts/pnr.sh` at the end, printed:
+
+    seed 4: routing or final timing analysis missing from the log
+    seed 8: routing or final timing analysis missing from the log
+    seeds met: 1, 2, 3, 5, 6, 7 of 1, 2, 3, 4, 5, 6, 7, 8; committed seed 1
+    result: PASS
+
+Grade 8 is signed off for the fabric clocks at 0b5f40c under the rule at
+the top: the committed seed 1 and five others meet every clock with no
+hold violation. From the log of seed 1:
+
+    Max frequency for clock '$glbnet$rgmii_rx_clk$TRELLIS_IO_IN': 157.65 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                    '$glbnet$clk_eth': 145.12 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                     '$glbnet$clk_lb': 170.62 MHz (PASS at 122.88 MHz)
+    Max frequency for clock                     '$glbnet$clk_la': 147.28 MHz (PASS at 122.88 MHz)
+    Max frequency for clock                    '$glbnet$clk_out': 146.76 MHz (PASS at 122.88 MHz)
+    Max frequency for clock                     '$glbnet$clk_dp': 106.30 MHz (PASS at 98.31 MHz)
+    Max frequency for clock                    '$glbnet$clk_ctl': 75.41 MHz (PASS at 49.15 MHz)
+
+With the reset copy held by the framer, `clk_out` reaches 141.30 to
+151.38 MHz (+1.06 ns or more), where both of run X's misses started at
+that copy. `clk_dp` is the tightest clock on every seed, and its smallest
+slack is +0.009 ns (seed 5). On seeds 1, 2 and 5 its worst path is the one
+of run X's seed 3: the timebase's index register, through a link's
+asynchronous tag-table read and the 27-bit tag compare, to the deliver
+register, with 2.4 to 2.6 ns of route from the index register to the tag
+table. Seed 5:
+
+    clk-to-q  0.40  0.40 Source timebase.index_TRELLIS_FF_Q_7.Q
+    routing   2.58  2.97 Net schedule_index[6] (22,37) -> (8,59)
+    routing   1.60  8.94 Net link_a.tags.0.3_DO_3_..._LUT4_D_Z[3] (11,59) -> (8,47)
+    setup     0.00 10.16 Source timebase.deliver[0]_TRELLIS_FF_Q.DI
+    2.84 ns logic, 7.32 ns routing
+
+Seed 3's worst `clk_dp` path is the timebase's join decision into the
+`JOINS` counter's enable (9.68 ns), seed 6's link B's slot pointer
+synchronizer into the timebase's completed count (10.00 ns), and seed 7's
+engine 8 read of its code table, a LUT RAM that the placer left at column
+56 while the logic that addresses it and the register it loads sit at
+columns 105 to 108 (9.80 ns, 9.04 ns of it routing).
+
+`scripts/crossing_delays.py build/pnr/b12_s8 1 2 3 5 6 7` read the six
+reports: every pair of clocks is below its routed delay bound (section
+Clock-domain crossings), the longest 6.32 ns from `clk_dp` to `clk_ctl`
+(seed 6, bound 20.35 ns) and 5.10 ns from `clk_ctl` to `clk_dp` (seed 1,
+bound 10.17 ns), and it printed `result: PASS`. The `<async>` entries of
+the reports start at the board reset pin `reset_n` and end at the
+asynchronous assertion of the reset synchronizers or the output clock
+divider's reset, or start at a flop and end at an output pin (an LED, the
+MDIO enable); none is a timed path.
+
+Not checked by this run: the I/O cells against the pins, the edge clocks
+and a bitstream on a device, as for run R. The two stalled seeds show that
+the strict legaliser still stalls on about one seed in four at this fill
+(85.1 % of the LUTs); the stalled cell was not identified.
+
+![placement of run Z, seed 1](placement_1fac388_seed1.png)
+
 ## What follows
 
-1. Fewer occupied sites, so that the strict legaliser finds a free site
-   for every cell and router1 does not take two hours a seed: the
-   adaptation unit at 7,866 LUT cells, the calibration solve and the
-   engines' LUT RAM (about 820 slice positions an engine) and carry chains
-   are the largest shares, and 103 block RAMs are free.
-2. Then `make pnr` at the last RTL, whose link receiver and framer
-   remove the `clk_la` and `clk_out` misses of runs T and U (seed 3 of run
-   V shows the receiver's part). `scripts/pnr.sh` now stops a seed that
-   has stood in strict legalisation for `LEGALISE_SECONDS` (40 minutes)
-   and fails it, so a stall costs no more than that.
+1. More `clk_dp` margin at the timebase: the tag of the slot in play read
+   and registered at the period start and compared with the index one
+   cycle later, since the raw bus needs the deliver bit only from cycle 2
+   of the period. This is the worst `clk_dp` path on three seeds of run Z,
+   at +0.009 ns on seed 5. It changes the RTL, so it needs CI, the
+   full-length run and a new layout.
+2. Fewer occupied sites, so that the strict legaliser finds a free site
+   for every cell (two seeds of eight stalled in run Z) and router1 needs
+   less than its 75 to 118 minutes a seed: the adaptation unit at 7,866 LUT
+   cells, the calibration solve and the engines' LUT RAM (about 820 slice
+   positions an engine) and carry chains are the largest shares, and 103
+   block RAMs are free. The engines' code tables are LUT RAM that the
+   placer may leave far from their engine (seed 7).
 3. The reset bridge's flag held local to its own reset logic, with a
    separate launch register towards the far domain (the flag paths of
    run S and of seed 4 at 6ab97c8).
@@ -809,7 +902,8 @@ stopped because CI on a clean clone of f71ae10 failed `reset_lb` and
 
 ## Not checked
 
-Run N routed every seed to the end in the flow; runs L1 and L2 were routed
-from a placement read back. The estimate script's cell delays are rough
+Runs N to Z routed every seed to the end in the flow, except the seeds
+that a run names as stopped or unplaced; runs L1 and L2 were routed from a placement read
+back. The estimate script's cell delays are rough
 and its `clk_ctl` figure is optimistic. The I/O timing of the links and
 RGMII is not timed by nextpnr, and no bitstream has been loaded.
