@@ -5,6 +5,8 @@ PYTHON ?= python3
 BUILD := build
 NUM_BEAMS ?= 12
 RTL := $(shell scripts/rtl_files.sh)
+# the first seed is the committed one; the summary judges it and the next
+# three, and reports the rest
 SEEDS ?= 1 2 3 4 5 6 7 8
 SPEED ?= 8
 

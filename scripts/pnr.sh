@@ -57,7 +57,7 @@ while [ -n "$(jobs -pr)" ]; do
 done
 
 # a seed that fails or was stopped is reported by the summary, which
-# applies the sign-off rule over all seeds
+# judges the first four seeds by the sign-off rule and reports the rest
 status=0
 for seed in $seeds; do
   wait "${pids[$seed]}" || echo "pnr: seed $seed ended with an error" >&2

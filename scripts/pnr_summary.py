@@ -5,9 +5,12 @@ Every fabric clock of the specification's clock table must appear in the
 final timing analysis of a log, against its own frequency. A seed fails on
 a missing log, an unrouted run, a missing or unknown clock, a target other
 than the table's (nextpnr's 12 MHz default included), a missed clock or a
-hold violation. The first seed given is the committed one, and the set
-passes when it and at least one of the others pass, out of four or more
-seeds, every one reported.
+hold violation. The sign-off rule (requirements, sign-off) is the
+committed seed and at least one of three others: the first seed given is
+the committed one and the next three are the others. The set passes when
+the committed seed and at least one of those three pass, and fails on fewer
+than four seeds. Seeds given after the fourth are reported but do not count
+towards the verdict.
 """
 import pathlib
 import re
@@ -108,7 +111,8 @@ def check_log(log):
     return rows, errors
 
 
-MINIMUM_SEEDS = 4
+# the committed seed and three others
+JUDGED_SEEDS = 4
 
 
 def main(folder, seeds):
@@ -134,12 +138,15 @@ def main(folder, seeds):
         else:
             print(f"| {seed} | {clock} | {target:.3f} | {achieved:.2f} | {slack:+.3f} | {result} |")
     print()
-    committed, others = seeds[0], seeds[1:]
+    judged, reported = seeds[:JUDGED_SEEDS], seeds[JUDGED_SEEDS:]
+    committed, others = judged[0], judged[1:]
     met = [seed for seed in seeds if passed[seed]]
-    print(f"seeds met: {', '.join(met) or 'none'} of {', '.join(seeds)}; committed seed {committed}")
+    print(f"seeds met: {', '.join(met) or 'none'} of {', '.join(seeds)}")
+    print(f"judged: committed seed {committed}, others {', '.join(others) or 'none'}"
+          + (f"; reported only: {', '.join(reported)}" if reported else ""))
     failed = False
-    if len(seeds) < MINIMUM_SEEDS:
-        print(f"sign-off needs the committed seed and {MINIMUM_SEEDS - 1} others, {len(seeds)} given")
+    if len(seeds) < JUDGED_SEEDS:
+        print(f"sign-off needs the committed seed and {JUDGED_SEEDS - 1} others, {len(seeds)} given")
         failed = True
     if not passed[committed]:
         failed = True

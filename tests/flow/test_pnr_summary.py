@@ -124,6 +124,27 @@ def test_committed_seed_alone_fails(tmp_path, capsys):
     assert "result: FAIL" in capsys.readouterr().out
 
 
+def test_pass_after_the_fourth_seed_does_not_count(tmp_path, capsys):
+    # the committed seed and one of three others: seed 5 is not one of them
+    write_seeds(tmp_path, ("1", "5"), bad=("2", "3", "4"))
+    assert pnr_summary.main(tmp_path, ["1", "2", "3", "4", "5"]) == 1
+    out = capsys.readouterr().out
+    assert "seeds met: 1, 5 of 1, 2, 3, 4, 5" in out
+    assert "judged: committed seed 1, others 2, 3, 4; reported only: 5" in out
+    assert "result: FAIL" in out
+
+
+def test_seeds_after_the_fourth_are_reported(tmp_path, capsys):
+    write_seeds(tmp_path, ("1", "4"), bad=("2", "3", "6"))
+    assert pnr_summary.main(tmp_path, ["1", "2", "3", "4", "5", "6"]) == 0
+    out = capsys.readouterr().out
+    assert "seed 5: no log" in out
+    assert "seed 6: clk_dp reaches 90.00 MHz" in out
+    assert "| 6 | clk_dp | 98.304 | 90.00 |" in out
+    assert "reported only: 5, 6" in out
+    assert "result: PASS" in out
+
+
 def test_fewer_than_four_seeds_fail(tmp_path, capsys):
     write_seeds(tmp_path, ("1", "2", "3"))
     assert pnr_summary.main(tmp_path, ["1", "2", "3"]) == 1

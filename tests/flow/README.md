@@ -5,13 +5,18 @@ in the test from the final timing analysis of run R (seed 1), once as
 printed and once with each fault: a clock at nextpnr's 12 MHz default or at
 another frequency, a clock missing, a clock not in the table, a missed
 clock, an unrouted log, a hold violation, an unparsed clock line and a
-missing log. The first seed given is the committed one, and a set of
-seeds passes only when it and at least one other pass out of four or more;
-the tests give sets where a seed other than the committed one misses or has
-no log (pass), where the committed seed misses, where only it passes, and
-where three seeds are given (fail). With the check for a second passing
-seed taken out, or the check for four seeds, the corresponding test failed
-on the summary, as it should. It also checks that the summary's clock table agrees with the
+missing log. The sign-off rule is the committed seed and at least one of
+three others, all four reported: the first seed given is the committed one,
+the next three are the others, and seeds given after the fourth are
+reported but not judged. The tests give sets where a seed other than the
+committed one misses or has no log (pass), where the committed seed
+misses, where only it passes, where three seeds are given, and where the
+only other seed that passes is the fifth (fail), and a set of six whose
+fifth and sixth seeds are listed as reported only. With the check for a
+second passing seed taken out, or the check for four seeds, the
+corresponding test failed on the summary, as it should. The fifth-seed
+case failed on the summary that counted every other seed given, which
+printed `result: PASS` for it. It also checks that the summary's clock table agrees with the
 `FREQUENCY` lines of `constraints/wairoa.lpf`.
 
 `test_pnr_watchdog.py` runs `scripts/pnr.sh` on two seeds with a stand-in
