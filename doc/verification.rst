@@ -101,14 +101,16 @@ planted faults. The levels marked "outside CI" belong to ``make release``.
        does not fail on. Synthesis and pack ran at commit 8495798 (section
        Resources).
    * - place and route (outside CI)
-     - every clock and hold on the committed seed and one other of four or
-       more, routed delays between clocks, utilization, pins
+     - every clock and hold on the committed seed and on at least one of
+       three others, all four reported; routed delays between clocks,
+       utilization, pins
      - ``make pnr``, ``scripts/crossing_delays.py``,
        ``scripts/pins/pinplan.py``
      - signed off on speed grade 8 at commit 0b5f40c by run Z of
-       ``runs/pnr_grade8`` (six seeds of eight met, two stopped in
-       placement). The pin check passes on the clean tree in the
-       planted-fault run.
+       ``runs/pnr_grade8``: the committed seed 1 and seeds 2 and 3 meet
+       every clock, seed 4 stopped in placement; seeds 5 to 8 were run
+       and reported, not judged. The pin check passes on the clean tree
+       in the planted-fault run.
    * - golden and update images (outside CI)
      - both image builds routed on the committed seed, packed with their
        next boot addresses, and the flash contents with the jump command
@@ -1487,8 +1489,10 @@ and stops a seed that stands in the placer's strict legalisation for
 of the section Clocks is missing from that analysis or timed against any
 other frequency (nextpnr's 12 MHz default for an unmatched net included),
 a clock not in that table appears, a clock misses its frequency or a hold
-violation is reported, and it passes a run when the committed seed (the
-first given) and at least one other pass, out of four or more. Its tests (``tests/flow``, in the model stage of
+violation is reported, and it judges the first four seeds given: the set passes when the
+committed seed (the first given) and at least one of the next three pass,
+and fails on fewer than four. Seeds given after the fourth are reported
+and do not count. Its tests (``tests/flow``, in the model stage of
 CI) feed it logs built from the final analysis of run R with one fault
 each. ``scripts/pack.sh`` packs the
 image with the full pin file and ``scripts/utilization.py`` fails on a
@@ -1795,6 +1799,10 @@ Checks seen to fail
      - a seed without a log
      - ``seed 2: no log``, ``result: FAIL`` and exit 1
    * - ``scripts/pnr_summary.py``
+     - seed 1 met, seeds 2 to 4 missing ``clk_dp``, seed 5 met; the
+       summary that counted any other seed given printed ``result: PASS``
+     - ``reported only: 5``, ``result: FAIL`` and exit 1
+   * - ``scripts/pnr_summary.py``
      - a log whose ``clk_dp`` is timed at 12.00 MHz and which lacks
        ``clk_lb``; the summary before this check printed ``result: PASS``
      - ``seed 1: clk_dp timed at 12.00 MHz, the table gives 98.304 MHz``,
@@ -1884,8 +1892,9 @@ yet.
      - missed by every beam of the bit-exact model after three attempts
        (``runs/convergence``)
    * - place and route of the whole image, hold included
-     - signed off on speed grade 8 at 0b5f40c (run Z), with two seeds of
-       eight stalled in placement; speed grade 7 not run
+     - signed off on speed grade 8 at 0b5f40c (run Z, seeds 1 to 3 of the
+       judged seeds 1 to 4 met, seed 4 stalled in placement); speed
+       grade 7 not run
    * - routed delays of the clock crossings
      - below their bounds on the six routed seeds of run Z, read by hand
        with ``scripts/crossing_delays.py``, not by ``make pnr``

@@ -3,15 +3,19 @@
 The whole image with 12 beams is placed and routed on the LFE5U-85F in
 CABGA381, speed grade 8, against the clock table of the specification
 (section Clocks). Sign-off needs every clock met, hold too, on the
-committed seed (seed 1, the first of `make pnr`) and on at least one
-other, out of four or more seeds that are all reported, with no allow-fail
-or allow-unconstrained option (`scripts/pnr_summary.py`). Runs are named by letter in the table of runs.
+committed seed and on at least one of three others, all four reported,
+with no allow-fail or allow-unconstrained option (`scripts/pnr_summary.py`).
+The committed seed is seed 1, the first given to `make pnr`, and the three
+others are the next three given; seeds given after them are reported but
+do not count towards the verdict. Runs are named by letter in the table of runs.
 
 At the last RTL commit, 0b5f40c, grade 8 is signed off by run Z (`make
-pnr` on eight seeds with the floorplan of 1fac388): seeds 1, 2, 3, 5, 6
-and 7 meet every clock with no hold violation, the smallest slack
-+0.009 ns (`clk_dp`, seed 5), and seeds 4 and 8 stalled in the static
-placer's strict legalisation and were stopped. Run X, on the netlist of
+pnr` on eight seeds with the floorplan of 1fac388): of the judged seeds 1
+to 4, the committed seed 1 and seeds 2 and 3 meet every clock with no hold
+violation, the smallest slack +0.495 ns (`clk_dp`, seed 3), and seed 4
+stalled in the static placer's strict legalisation and was stopped. Of the
+seeds reported beyond them, 5, 6 and 7 meet every clock, seed 5 with only
++0.009 ns on `clk_dp`, and seed 8 stalled. Run X, on the netlist of
 241a803 synthesized without wide-LUT muxes, was the first to legalise
 after run W, in which every seed and every floorplan variant tried stalled
 in strict legalisation; its `clk_out` misses started at the output link's
@@ -96,7 +100,7 @@ from RTL changes of other units between the two commits.
 | W | 241a803 | as T (framer free again) | router1 | 1, 2, 3, 4 | no seed left strict legalisation in 105 minutes; stopped. The same netlist with one region left out at a time (seed 1) and with no region at all (seeds 1 to 4) did not legalise either; see Run W |
 | X | 241a803, synthesized with `-nowidelut` | as W | router1 | 1, 2, 3, 4 | seeds 1 to 3 legalised in 2 to 4 minutes and routed, each missing one clock by 0.10 to 0.32 ns; seed 4 stopped in strict legalisation; see Run X |
 | Y | f71ae10 | as W | router1 | 1 to 6 | stopped during routing when CI found the `reset_lb` miss; see Run Y |
-| Z | ae92be5 (RTL of 0b5f40c, floorplan of 1fac388) | as X, the output link's `clk_out` reset copy held in the collector region | router1 | 1 to 8 | seeds 1, 2, 3, 5, 6 and 7 meet every clock with no hold violation; seeds 4 and 8 stopped in strict legalisation; signed off; see Run Z |
+| Z | ae92be5 (RTL of 0b5f40c, floorplan of 1fac388) | as X, the output link's `clk_out` reset copy held in the collector region | router1 | 1 to 8 (1 to 4 judged) | seeds 1, 2 and 3 meet every clock with no hold violation, seed 4 stopped in strict legalisation; signed off; of the reported seeds 5, 6 and 7 meet every clock and 8 stopped; see Run Z |
 
 Run B is `scripts/pnr.sh 12 8 1 2 3`. Runs E to M add
 `--pre-place scripts/floorplan/anchors.py` (its committed form is the plan
@@ -821,16 +825,29 @@ Router1 took 4,524 to 7,109 s a seed, with no hold violation on any seed.
 | 7 | 102.09 (+0.38) | 72.99 | 146.86 | 162.00 | 176.77 | 150.83 (+1.37) | 160.10 | 0 | 5,293 |
 | 8 | stopped in strict legalisation | | | | | | | | |
 
-`scripts/pnr_summary.py`, run by `scripts/pnr.sh` at the end, printed:
+`scripts/pnr_summary.py`, run by `scripts/pnr.sh` at the end, printed
+`result: PASS` with the list `seeds met: 1, 2, 3, 5, 6, 7 of 1, 2, 3, 4,
+5, 6, 7, 8`. That summary passed a set when the committed seed and any one
+of all other seeds given met every clock, which with eight seeds is one of
+seven, where the requirements' rule (sign-off) takes one of three. The
+summary of commit 1e092cd judges the committed seed and the next three
+only; run again at that commit on the same eight logs of run Z
+(`scripts/pnr_summary.py build/pnr/b12_s8 1 2 3 4 5 6 7 8`), it printed,
+below its table:
 
     seed 4: routing or final timing analysis missing from the log
     seed 8: routing or final timing analysis missing from the log
-    seeds met: 1, 2, 3, 5, 6, 7 of 1, 2, 3, 4, 5, 6, 7, 8; committed seed 1
+    seeds met: 1, 2, 3, 5, 6, 7 of 1, 2, 3, 4, 5, 6, 7, 8
+    judged: committed seed 1, others 2, 3, 4; reported only: 5, 6, 7, 8
     result: PASS
 
+and over the four judged logs alone (`... 1 2 3 4`) `seeds met: 1, 2, 3
+of 1, 2, 3, 4` and `result: PASS`. No layout was made again for this.
+
 Grade 8 is signed off for the fabric clocks at 0b5f40c under the rule at
-the top: the committed seed 1 and five others meet every clock with no
-hold violation. From the log of seed 1:
+the top: the committed seed 1 and two of the three others (seeds 2 and 3)
+meet every clock with no hold violation, and seed 4 is reported as stopped
+in placement. From the log of seed 1:
 
     Max frequency for clock '$glbnet$rgmii_rx_clk$TRELLIS_IO_IN': 157.65 MHz (PASS at 125.00 MHz)
     Max frequency for clock                    '$glbnet$clk_eth': 145.12 MHz (PASS at 125.00 MHz)
@@ -843,7 +860,8 @@ hold violation. From the log of seed 1:
 With the reset copy held by the framer, `clk_out` reaches 141.30 to
 151.38 MHz (+1.06 ns or more), where both of run X's misses started at
 that copy. `clk_dp` is the tightest clock on every seed, and its smallest
-slack is +0.009 ns (seed 5). On seeds 1, 2 and 5 its worst path is the one
+slack is +0.495 ns on the judged seeds (seed 3) and +0.009 ns on the
+reported seeds (seed 5). On seeds 1, 2 and 5 its worst path is the one
 of run X's seed 3: the timebase's index register, through a link's
 asynchronous tag-table read and the 27-bit tag compare, to the deliver
 register, with 2.4 to 2.6 ns of route from the index register to the tag
